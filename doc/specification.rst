@@ -1,0 +1,421 @@
+.. ===========================================================================
+.. specification.rst: fft_engine design specification
+.. ===========================================================================
+
+=====================================
+Carsonella-FFT engine: specification
+=====================================
+
+1. Overview
+===========
+
+The ``fft_engine`` is the one-dimensional FFT engine of the particle-mesh
+Ewald accelerator. It transforms batches of grid lines of length 16, 20, 24,
+30, 32, 40, 48, 60 or 64 samples, forward or inverse, and is hardened as one
+flat ASAP7 macro clocked at 1.35 GHz (740.7 ps). A batch streams in on the
+west edge, is transformed in place between two ping-pong sets of SRAM banks,
+and streams out on the east edge. A request/acknowledge register port on the
+north edge, clocked at 250 MHz and asynchronous to the core clock, holds the
+batch configuration and the status.
+
+Each length is a power of two times at most one 3 and one 5. The Good-Thomas
+prime-factor map joins the coprime factors, so the radix-3 and radix-5
+passes carry no twiddles and the radix-2 passes carry twiddles of the
+power-of-two factor only. The ports, registers and their behaviour are
+specified in the Carsonella-FFT interface specification.
+
+Table 1 gives the main figures.
+
+.. table:: Table 1. Main figures
+
+   ========================  ==============================================
+   Item                      Value
+   ========================  ==============================================
+   Core clock ``clk``        1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C
+   Register clock            ``reg_clk``, 250 MHz, asynchronous to ``clk``
+   Lengths                   16, 20, 24, 30, 32, 40, 48, 60, 64
+   Samples                   complex, Q1.23 real and imaginary
+   Constants                 Q1.17 (twiddles, radix-3 and radix-5)
+   Stream width              192 bits, four samples a beat, each way
+   Memory                    20 x ``fakeram_256x64`` in two sets of ten
+   Batch capacity            2,560 samples (one set)
+   Lanes (``LANES``)         2
+   Pipeline latency          12 cycles, bank read address to bank write
+   ========================  ==============================================
+
+2. Algorithm
+============
+
+2.1 Factorization
+-----------------
+
+A length N is written N = P x Q3 x Q5 with P = 2^a, Q3 in {1, 3} and Q5 in
+{1, 5}. Table 2 lists the factors, the number of passes and the length
+code that the register port uses.
+
+.. table:: Table 2. Lengths
+
+   ====  ======  ===  ===  ===  ===  ========  ==========
+   Code  N       P    a    Q3   Q5   Passes    Max lines
+   ====  ======  ===  ===  ===  ===  ========  ==========
+   0     16      16   4    1    1    4         160
+   1     20      4    2    1    5    3         128
+   2     24      8    3    3    1    4         106
+   3     30      2    1    3    5    3         84
+   4     32      32   5    1    1    5         80
+   5     40      8    3    1    5    4         64
+   6     48      16   4    3    1    5         52
+   7     60      4    2    3    5    4         42
+   8     64      64   6    1    1    6         40
+   ====  ======  ===  ===  ===  ===  ========  ==========
+
+The maximum line count is the largest count whose samples fit one set
+(2,560 words) with the even lines in half 0 (1,280 words). For 30 and 48
+points an odd count at the set's limit would put 43 lines (1,290 words) or
+27 lines (1,296 words) in half 0, so the limits are 84 and 52 lines. This
+is a limitation of the bank organization, not of the set's size.
+
+2.2 Index maps
+--------------
+
+Within a line the samples are held by a digit vector (n1, n2, n3) with n1 in
+[0, P), n2 in [0, Q3) and n3 in [0, Q5). The storage position of a digit
+vector is
+
+    p = (n3 x Q3 + n2) x P + n1.
+
+The input map is the Chinese remainder map. Input sample n of a line (in
+stream order) is stored at
+
+    n1 = n mod P,  n2 = n mod Q3,  n3 = n mod Q5.
+
+The output map is the Ruritanian map. Output bin k is
+
+    k = (k1 x N/P + k2 x N/Q3 + k3 x N/Q5) mod N,
+
+so that k1 = k x u1 mod P, k2 = k x u3 mod Q3 and k3 = k x u5 mod Q5, where
+u1, u3 and u5 are the inverses of N/P mod P, N/Q3 mod Q3 and N/Q5 mod Q5.
+With these two maps the kernel separates exactly into a P-point, a
+Q3-point and a Q5-point DFT with no twiddles between them.
+
+The P-point DFT is done in place by radix-2 decimation in frequency, which
+leaves bin k1 at n1 = bitrev_a(k1). Output bin k is therefore read from the
+position of the digit vector (bitrev_a(k1), k2, k3). Both maps advance by
+modulo counters: the input residues step by one, and the output residues by
+u1, u3 and u5.
+
+2.3 Passes
+----------
+
+Each pass transforms every line of the batch along one digit. The passes
+run in this order: the a radix-2 passes, then the radix-3 pass (if Q3 = 3),
+then the radix-5 pass (if Q5 = 5).
+
+Radix-2 pass s (s = 0 to a-1) has a half span h = P / 2^(s+1). Its
+butterflies take the pair of positions whose n1 differ only in bit
+log2(h), with j = n1 mod h, and use the twiddle W64^t with
+t = j x 32 / h, where W64^t = exp(-2 pi i t / 64). The last radix-2 pass
+(h = 1) has t = 0 throughout.
+
+A radix-3 butterfly takes the three positions that differ only in n2, and a
+radix-5 butterfly the five that differ only in n3. Outputs are written back
+to the positions of the inputs: output k of a butterfly goes to the
+position of input k.
+
+2.4 Inverse transform
+---------------------
+
+The inverse transform (unnormalized, with the programmed shifts as its only
+scaling) runs the forward datapath with the real and imaginary parts of
+every sample swapped at the input port and again at the output port. The
+swap is exact, so the twiddle ROM holds forward twiddles only.
+
+3. Arithmetic
+=============
+
+3.1 Formats
+-----------
+
+A sample has a 24-bit two's-complement real part and a 24-bit
+two's-complement imaginary part, both Q1.23. In memory and on the streams a
+sample is the 48-bit word {re[23:0], im[23:0]}. Constants are 18-bit
+two's-complement Q1.17 values, each the nearest integer to the real
+constant times 2^17.
+
+3.2 Rounding, pass shift and saturation
+---------------------------------------
+
+Every butterfly output is first formed exactly as an integer Z in units of
+2^-40 (the sample's 2^-23 times the constant's 2^-17). With s the pass's
+programmed right shift (0 to 3), the output is
+
+    y = sat( (Z + 2^(16+s)) >> (17+s) ),
+
+where >> is an arithmetic shift, so that rounding is to nearest with ties
+toward plus infinity. sat() limits y to [-2^23, 2^23 - 1] and, where it
+changes the value, sets the batch's overflow flag. Real and imaginary parts
+are rounded and saturated separately. A butterfly of a line that does not
+exist (the odd line of the last pair of an odd line count) sets no flag.
+
+3.3 Butterflies
+---------------
+
+The radix-2 butterfly with inputs u, v and twiddle index t gives
+
+    Z0 = (u + v) x 2^17
+    Z1 = (u - v) x W       for t > 0,   Z1 = (u - v) x 2^17   for t = 0,
+
+with W = (WR[t], WI[t]), WR[t] = round(cos(2 pi t/64) x 2^17) and
+WI[t] = round(-sin(2 pi t/64) x 2^17), and the complex product
+(dr WR - di WI) + i (dr WI + di WR). W64^0 = 1 does not fit Q1.17, so the
+multiplier is bypassed for it, which is exactly a multiplication by 1.
+
+The radix-3 butterfly with inputs a, b, c uses C3 = round(sin(2 pi/3) x 2^17)
+= 113512:
+
+    S  = b + c,  D = b - c
+    Z0 = (a + S) x 2^17
+    T  = a x 2^17 - S x 2^16
+    M  = C3 x D
+    Z1 = (T.re + M.im) + i (T.im - M.re)
+    Z2 = (T.re - M.im) + i (T.im + M.re)
+
+The radix-5 butterfly with inputs x0 to x4 uses C1 = round(cos(2 pi/5) x
+2^17), C2 = round(cos(4 pi/5) x 2^17), S1 = round(sin(2 pi/5) x 2^17) and
+S2 = round(sin(4 pi/5) x 2^17):
+
+    s1 = x1 + x4,  d1 = x1 - x4,  s2 = x2 + x3,  d2 = x2 - x3
+    Z0 = (x0 + s1 + s2) x 2^17
+    A1 = x0 x 2^17 + C1 s1 + C2 s2
+    A2 = x0 x 2^17 + C2 s1 + C1 s2
+    B1 = S1 d1 + S2 d2
+    B2 = S2 d1 - S1 d2
+    Z1 = (A1.re + B1.im) + i (A1.im - B1.re)
+    Z4 = (A1.re - B1.im) + i (A1.im + B1.re)
+    Z2 = (A2.re + B2.im) + i (A2.im - B2.re)
+    Z3 = (A2.re - B2.im) + i (A2.im + B2.re)
+
+A real constant times a complex value multiplies both parts. The reference
+model in model/ computes exactly these integers, and the RTL is bit-exact
+to it.
+
+4. Memory organization
+======================
+
+4.1 Sets, halves and banks
+--------------------------
+
+The twenty ``fakeram_256x64`` macros form two sets (0 and 1) of ten banks.
+Each set is split into two halves of five banks. A word holds one sample in
+bits [47:0], and bits [63:48] are written as zero. Even lines of a batch
+(0, 2, 4, ...) live in half 0 and odd lines in half 1, so line pair m (lines
+2m and 2m+1) occupies the same rows of both halves. Lane k reads and writes
+half k only, and the two lanes run in lockstep on the lines of one pair.
+
+4.2 Bank map
+------------
+
+Within a half, the sample at storage position p of a line of pair m is held
+in
+
+    bank = (g_N(p) + m mod 5) mod 5
+    row  = base_bank(m) + rank_N(p)
+
+where g_N is the bank table of length N, rank_N(p) is the number of
+positions p' < p with g_N(p') = g_N(p), cnt_N(j) is the number of positions
+with g_N(p) = j, and base_b(m) is the sum of cnt_N((b - m') mod 5) over the
+pairs m' < m. The rotation by m spreads the uneven counts of lengths that
+are not multiples of five, so that five consecutive pairs use exactly N rows
+of every bank. The tables make the samples of every butterfly of every pass,
+and the samples of one line that share an input or output beat, fall in
+different banks. The tables and counts are given in the bank map
+appendix, which the model's generator writes.
+
+The same map serves both sets and all four uses (load, pass read, pass
+write, unload), so a pass writes every output to the row and bank that its
+input came from, in the other set.
+
+4.3 Set use
+-----------
+
+A batch is loaded into one set, and each pass reads one set and writes the
+other. After an even number of passes the result is in the load set, after
+an odd number in the other. Each set carries a busy flag. A set is busy
+from the first write of a load or pass until the last unload read of the
+batch whose result it holds. A pass or load that writes a set starts only
+when that set is not busy with another batch. The load of batch n+1 can
+therefore overlap the unload of batch n, since they use different sets,
+and the first pass of batch n+1 waits for the last unload read of batch n.
+
+5. Datapath and pipeline
+========================
+
+5.1 Lanes
+---------
+
+Each lane (``fft_lane``) completes one butterfly of any radix per cycle. It
+holds a radix-2 butterfly with its twiddle multiplier and twiddle ROM, a
+radix-3 and a radix-5 butterfly, and the rounding and saturation stage of
+every output. Its latency is 8 cycles for every radix.
+
+5.2 Pass pipeline
+-----------------
+
+The latency from the clock edge at which a bank captures a read address to
+the edge at which the other set's bank captures the write is 12 cycles for
+every radix. Table 3 gives the stages.
+
+.. table:: Table 3. Pass pipeline
+
+   =====  =========================================================
+   Edge   Register that captures
+   =====  =========================================================
+   E0     bank input register: read address and enable
+   E1     SRAM: read address
+   E2     bank output register: read data
+   E3     lane input register: read crossbar output (set and bank)
+   E11    lane output register (lane latency 8)
+   E12    bank input register of the write set: write crossbar output
+   E13    SRAM: write address, data and enable
+   =====  =========================================================
+
+The write address is the read address carried down a delay line beside the
+lane. The next pass reads rows that this pass wrote, so it starts its
+first read after the last write of this pass has reached the SRAM.
+
+6. Throughput
+=============
+
+The batch time runs from the first input beat accepted to the last output
+beat sent, with the input always valid and the output always ready. Table 4
+gives the estimate for the two sizes that the specification limits.
+
+.. table:: Table 4. Batch time with two lanes
+
+   ====================  ======  =====  ====================  ======  ======  =======  =====
+   Batch                 Beats   Load   Passes                Gaps    Unload  Total    Limit
+   ====================  ======  =====  ====================  ======  ======  =======  =====
+   42 lines of 60        630     630    630+630+420+252       5 x 16  630     3,272    3,300
+   40 lines of 64        640     640    6 x 640               7 x 16  640     5,232    5,300
+   ====================  ======  =====  ====================  ======  ======  =======  =====
+
+A gap of about 16 cycles between phases covers the pass pipeline (13 edges
+from read address to SRAM write) and the sequencer's hand-over. The bench
+measures both figures. The sustained 60-point rate, with the unload of one
+batch overlapped by the load of the next, is about 2,640 cycles a batch.
+
+7. Units
+========
+
+Every unit is one module in its own file under rtl/. Table 5 lists them
+with the planning estimate of their size at ``LANES = 2``. The measured
+counts of the first synthesis are given in the README.
+
+.. table:: Table 5. Units
+
+   ==================  ==========================================================  ===========
+   Module              Function                                                    Est. cells
+   ==================  ==========================================================  ===========
+   ``fft_engine``      top level: banks, lanes, crossbars, resets, clock gates     --
+   ``line_in``         input skid register, input index map, load writes           2,500
+   ``line_out``        unload reads, output index map, output FIFO and register    3,500
+   ``addr_gen``        modulo counters, bank map, rows and twiddle index of passes 3,000
+   ``xbar_rd``         set and bank select into the lane inputs, per lane          5,000
+   ``xbar_wr``         lane outputs to the banks of the lane's half, per lane      5,000
+   ``sram_bank``       ``fakeram_256x64`` with input and output registers (x20)    2,500
+   ``fft_lane``        butterflies, twiddle ROM and multiplier, rounding (x2)      2 x 22,000
+   ``sequencer``       batch and pass control, set selection, crossing end         1,500
+   ``reg_port``        register file, request/acknowledge port, crossing end       1,500
+   ``clock_gate``      test-enabled clock gate (kit cell)                          small
+   ``sync_2ff``        two-flop synchronizer                                       small
+   ``reset_sync``      reset synchronizer and reset pipeline                       small
+   ==================  ==========================================================  ===========
+
+8. Clocks, resets and crossings
+===============================
+
+8.1 Clocks
+----------
+
+``clk`` clocks the whole core. ``reg_clk`` clocks ``reg_port`` and the
+register side of the crossings. The two clocks are asynchronous. In scan
+shift mode both run at 100 MHz.
+
+8.2 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously.
+Every functional register has a synchronous reset, because ASAP7 has no scan
+flop with an asynchronous one. Each ``reset_sync`` asserts its first two
+flops asynchronously and releases them on the clock, and passes the result
+through two more plain flops. Only the output of the fourth flop drives
+synchronous resets and clock-gate overrides, so a reset both asserts and
+releases on the clock edge of its domain and is timed as ordinary data.
+
+Three reset synchronizers are used.
+
+.. table:: Table 6. Reset synchronizers
+
+   ==============  ==========  ============================  ==========================================
+   Instance        Clock       Asserted by                   Resets
+   ==============  ==========  ============================  ==========================================
+   ``u_core_rst``  ``clk``     ``rst_n`` or ``reg_rst_n``    every core register and the core's ends
+                                                             of the crossings
+   ``u_reg_rst``   ``reg_clk`` ``reg_rst_n``                 the register file
+   ``u_link_rst``  ``reg_clk`` ``rst_n`` or ``reg_rst_n``    the register side of the crossings, busy,
+                                                             pending and the sequence number
+   ==============  ==========  ============================  ==========================================
+
+A reset of either domain therefore aborts every batch in the core and
+clears both ends of every crossing, so a toggle never survives on one side
+only. A core reset alone keeps the register file. ``test_mode`` holds every
+reset synchronizer released, so scan capture is not disturbed.
+
+8.3 Crossings
+-------------
+
+The register side sends each start as a held request bus (length,
+direction, line count, shifts and sequence number) qualified by a toggle,
+which ``sync_2ff`` brings into the core. The core captures the bus when it
+can accept a batch and returns the toggle as its acknowledgement. Each
+finished batch returns a done event the same way: a held bus (sequence
+number, overflow, framing error) qualified by a toggle. Every crossing is a
+two-flop synchronizer on a toggle, and all data that crosses is held
+stable from before its toggle changes until after it has been captured.
+
+9. Clock gating and power
+=========================
+
+Instantiated ``clock_gate`` cells sit high in the tree. Table 7 lists them.
+
+.. table:: Table 7. Clock gates
+
+   ===========================================  ==================================================
+   Gate                                         Enabled by
+   ===========================================  ==================================================
+   each lane stage group                        the registered valid bit of the stage before
+   each lane's radix-3 and radix-5 datapath     its own registered radix valid
+   each SRAM set (macros and bank registers)    the set's registered activity
+   ``line_in``, ``line_out``, ``addr_gen``      their registered activity
+   ===========================================  ==================================================
+
+Synthesis infers finer gates beneath them. Every gate's test enable is
+``scan_en``, and every gate opens while its domain is in reset, so that
+registers behind a closed gate still see the reset. Enables and radix
+selects are registered one cycle ahead, with a copy for each lane. In a
+64-point workload the radix-3 and radix-5 inputs are held by their gates,
+so their nets stop once their pipelines drain. At idle only ``reg_port``,
+the synchronizers, the sequencer state and the ungated trunk of the tree
+toggle.
+
+10. Scan
+========
+
+Every functional flop becomes an ASAP7 scan flop (SDFH) after the
+floorplan, and 16 chains are stitched by location after global placement,
+balanced to within one flop. The scan flop has only an inverting output, so
+each chain inverts between cells. The asynchronous flops of the reset
+synchronizers are the only non-scan flops. A chain that crosses from
+``reg_clk`` flops to ``clk`` flops does so once, through a lockup latch, and
+no chain ends on a synchronizer's first stage. In shift mode both clocks
+run at 100 MHz and ``scan_en`` and ``test_mode`` are 1.
