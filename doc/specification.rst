@@ -109,9 +109,11 @@ u1, u3 and u5.
 
 Each pass transforms every line of the batch along one digit. The passes
 run in this order: the a radix-2 passes, then the radix-3 pass (if Q3 = 3),
-then the radix-5 pass (if Q5 = 5).
+then the radix-5 pass (if Q5 = 5). Passes are numbered from 0 in this
+order, and pass i takes its right shift from bits [2i+1:2i] of the SHIFT
+register.
 
-Radix-2 pass s (s = 0 to a-1) has a half span h = P / 2^(s+1). Its
+Radix-2 pass q (q = 0 to a-1) has a half span h = P / 2^(q+1). Its
 butterflies take the pair of positions whose n1 differ only in bit
 log2(h), with j = n1 mod h, and use the twiddle W64^t with
 t = j x 32 / h, where W64^t = exp(-2 pi i t / 64). The last radix-2 pass
@@ -182,7 +184,8 @@ The radix-3 butterfly with inputs a, b, c uses C3 = round(sin(2 pi/3) x 2^17)
 
 The radix-5 butterfly with inputs x0 to x4 uses C1 = round(cos(2 pi/5) x
 2^17), C2 = round(cos(4 pi/5) x 2^17), S1 = round(sin(2 pi/5) x 2^17) and
-S2 = round(sin(4 pi/5) x 2^17):
+S2 = round(sin(4 pi/5) x 2^17). C1 + C2 is exactly -2^16, which the RTL
+may use:
 
     s1 = x1 + x4,  d1 = x1 - x4,  s2 = x2 + x3,  d2 = x2 - x3
     Z0 = (x0 + s1 + s2) x 2^17
@@ -229,7 +232,9 @@ are not multiples of five, so that five consecutive pairs use exactly N rows
 of every bank. The tables make the samples of every butterfly of every pass,
 and the samples of one line that share an input or output beat, fall in
 different banks. The tables and counts are given in the bank map
-appendix, which the model's generator writes.
+appendix, which model/bank_map.py writes, and
+model/check_bank_map.py proves the properties for every length, pass, beat
+and line count.
 
 The same map serves both sets and all four uses (load, pass read, pass
 write, unload), so a pass writes every output to the row and bank that its
@@ -419,3 +424,72 @@ synchronizers are the only non-scan flops. A chain that crosses from
 ``reg_clk`` flops to ``clk`` flops does so once, through a lockup latch, and
 no chain ends on a synchronizer's first stage. In shift mode both clocks
 run at 100 MHz and ``scan_en`` and ``test_mode`` are 1.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a rectangle whose width is 1.6 times its height. It is sized
+so that the routed design fills 63% of the core, where utilization counts
+every standard cell but fill and decap (scan flops, taps, tree and repair
+buffers included) plus the macros, over the core less the keep-out. The
+flow derives the size from the synthesized cell area: scan adds about 11%,
+the clock tree and repair about 15%, and the taps their own area. The
+twenty macros take 20 x 16.72 x 42.0 = 14,045 um2. The first full pass
+measures the routed area and the outline is then set from it.
+
+11.2 Macros
+-----------
+
+Half 1's ten banks form a row along the north core edge and half 0's along
+the south edge, so each lane sits between its own banks and the middle
+band. Each row is five pairs of macros whose pin edges face a shared channel
+of at least 10 um (the macro with pins on its east side is mirrored, MY,
+the one with pins on its west side is R0). The channels carry wires only.
+The bank registers stand in a strip along the inner edge of each row, where
+the read path from the SRAM pins has its slack.
+
+11.3 Keep-out, pins and grid
+----------------------------
+
+The keep-out for the chip's process and thermal monitor is 25 x 25 um,
+centred at 35% of the width from the west edge and at mid-height. It is a
+placement blockage and a routing blockage on M1 to M5, so only M6 and M7
+cross it. The input stream's pins spread along the west edge and the output
+stream's along the east edge, on M4 and M6. Register-port, scan, clock,
+reset and test pins sit on the north edge on M5 and M7. Signals route on
+M1 to M7. The grid has M1 and M2 rails, M5 straps over the macros onto
+their M4 supply pins, M6 straps, and M8 straps as the block's supply pins.
+
+12. Timing budgets
+==================
+
+The clock period is 740.7 ps with 22 ps setup and 8 ps hold uncertainty and
+5% OCV derates, at SS, 0.63 V, 100 C. The SRAM has a typical-only Liberty,
+so its delays take a further 10% derate, and every figure that rests on it
+is an estimate. Table 8 gives the budgets of the critical paths.
+
+.. table:: Table 8. Path budgets at SS
+
+   ===========================  ==========  ===============================================
+   Path                         Budget      Note
+   ===========================  ==========  ===============================================
+   SRAM read to bank register   about 430   240 ps access with derate; register in the
+                                            strip within about 45 um of the pins
+   crossbars                    one cycle   registered at both ends
+   input stream                 about 400   300 ps outside; lands in a register at the edge
+   output stream                about 330   370 ps outside; leaves a register at the edge
+   register port                2,000       each way at 4 ns; logic just inside the row
+   ===========================  ==========  ===============================================
+
+The modulo counters advance every cycle, so their table lookups are
+registered and their outputs replicated for each bank row. SLVT is kept
+under 35% of the cells by synthesizing with LVT and allowing SLVT only in
+repair. Hold into the SRAM pins (about 50 ps) takes a few buffers an input.
+
+Appendix A. Bank map tables
+===========================
+
+.. include:: bank_map.rst

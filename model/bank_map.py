@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# bank_map.py: bank table search and table generation
+# ===========================================================================
+
+import argparse
+import os
+import random
+import sys
+
+import fft_model as model
+
+BANKS = 5
+ROWS = 256
+LINES_MAX = {16: 160, 20: 128, 24: 106, 30: 84, 32: 80, 40: 64, 48: 52, 60: 42, 64: 40}
+SET_WORDS = 2560
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE_FILE = os.path.join(ROOT, "model", "bank_map.txt")
+PACKAGE_FILE = os.path.join(ROOT, "rtl", "fft_bank_pkg.sv")
+DOC_FILE = os.path.join(ROOT, "doc", "bank_map.rst")
+GENERATOR = "model/bank_map.py"
+
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+def phases(length):
+    return sorted({line * length % 4 for line in range(4)})
+
+
+def beat_groups(order, phase):
+    groups = {}
+    for index, pos in enumerate(order):
+        groups.setdefault((index + phase) // 4, []).append(int(pos))
+    return list(groups.values())
+
+
+def conflict_groups(length):
+    groups = []
+    for _, butterflies, _ in model.passes(length):
+        groups += [list(map(int, butterfly)) for butterfly in butterflies]
+    for phase in phases(length):
+        groups += beat_groups(model.input_positions(length), phase)
+        groups += beat_groups(model.output_positions(length), phase)
+    return groups
+
+
+# ---------------------------------------------------------------------------
+# Rows and capacity
+# ---------------------------------------------------------------------------
+
+def counts(table):
+    return [table.count(bank) for bank in range(BANKS)]
+
+
+def ranks(table):
+    seen = [0] * BANKS
+    result = []
+    for bank in table:
+        result.append(seen[bank])
+        seen[bank] += 1
+    return result
+
+
+def rows_used(table, pairs):
+    """Rows that each physical bank of a half holds after the given line pairs."""
+    count = counts(table)
+    return [sum(count[(bank - pair) % BANKS] for pair in range(pairs)) for bank in range(BANKS)]
+
+
+def lines_reachable(table):
+    length = len(table)
+    lines = 0
+    while (lines + 1) * length <= SET_WORDS and max(rows_used(table, (lines + 2) // 2)) <= ROWS:
+        lines += 1
+    return lines
+
+
+# ---------------------------------------------------------------------------
+# Search
+# ---------------------------------------------------------------------------
+
+class SearchLimit(Exception):
+    pass
+
+
+def search(length, seed, step_limit=100000):
+    neighbours = [set() for _ in range(length)]
+    for group in conflict_groups(length):
+        for pos in group:
+            neighbours[pos].update(other for other in group if other != pos)
+    rng = random.Random(seed)
+    tiebreak = [rng.random() for _ in range(length)]
+    low = length // BANKS
+    high = -(-length // BANKS)
+    table = [None] * length
+    count = [0] * BANKS
+    steps = 0
+
+    def most_constrained():
+        best = None
+        for pos in range(length):
+            if table[pos] is None:
+                used = {table[other] for other in neighbours[pos]} - {None}
+                key = (len(used), len(neighbours[pos]), tiebreak[pos])
+                if best is None or key > best[0]:
+                    best = (key, pos, used)
+        return best[1], best[2]
+
+    def place(remaining):
+        nonlocal steps
+        steps += 1
+        if steps > step_limit:
+            raise SearchLimit
+        if remaining == 0:
+            return True
+        pos, used = most_constrained()
+        choices = [bank for bank in range(BANKS) if bank not in used and count[bank] < high]
+        rng.shuffle(choices)
+        choices.sort(key=lambda bank: count[bank])
+        for bank in choices:
+            table[pos] = bank
+            count[bank] += 1
+
+            # prune when the floor counts can no longer be met
+            deficit = sum(max(0, low - value) for value in count)
+            if deficit <= remaining - 1 and place(remaining - 1):
+                return True
+            table[pos] = None
+            count[bank] -= 1
+        return False
+
+    try:
+        return table if place(length) else None
+    except SearchLimit:
+        return None
+
+
+def find_table(length, seeds=1000):
+    for seed in range(seeds):
+        table = search(length, seed)
+        if table is not None and lines_reachable(table) >= LINES_MAX[length]:
+            return seed, table
+    sys.exit(f"error: no bank table found for length {length}")
+
+
+# ---------------------------------------------------------------------------
+# Table file
+# ---------------------------------------------------------------------------
+
+def render_table_file(tables, seeds):
+    lines = [
+        f"# bank_map.txt: bank tables, generated by {GENERATOR}",
+        "# length seed: bank of storage positions 0 to length-1",
+    ]
+    for length in model.LENGTHS:
+        lines.append(f"{length} {seeds[length]}: " + " ".join(map(str, tables[length])))
+    return "\n".join(lines) + "\n"
+
+
+def read_table_file(path=TABLE_FILE):
+    """Tables by length from the table file; raises ValueError on any fault."""
+    tables = {}
+    seeds = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            try:
+                head, body = text.split(":")
+                length, seed = (int(field) for field in head.split())
+                table = [int(field) for field in body.split()]
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unparsed line: {text}")
+            if length not in model.LENGTHS or length in tables:
+                raise ValueError(f"{path}:{number}: unexpected length {length}")
+            if len(table) != length or not all(0 <= bank < BANKS for bank in table):
+                raise ValueError(f"{path}:{number}: table of length {length} malformed")
+            tables[length] = table
+            seeds[length] = seed
+    missing = [length for length in model.LENGTHS if length not in tables]
+    if missing:
+        raise ValueError(f"{path}: no table for lengths {missing}")
+    return tables, seeds
+
+
+# ---------------------------------------------------------------------------
+# SystemVerilog package
+# ---------------------------------------------------------------------------
+
+def case_block(name, selector, entries, default, indent):
+    pad = " " * indent
+    labels = [label for label, _ in entries] + (["default"] if default else [])
+    label_width = max(len(label) for label in labels) + 2
+    lines = [f"{pad}case ({selector})"]
+    for label, value in entries + ([("default", default)] if default else []):
+        lines.append(f"{pad}  {label + ':':<{label_width}}{name} = {value};")
+    lines.append(f"{pad}endcase")
+    return lines
+
+
+def length_function(name, result_width, argument, argument_width, values):
+    zero = f"{result_width}'d0"
+    lines = [
+        f"  function automatic logic [{result_width - 1}:0] {name}(input logic [3:0] len_code, "
+        f"input logic [{argument_width - 1}:0] {argument});",
+        "    case (len_code)",
+    ]
+    for code, length in enumerate(model.LENGTHS):
+        entries = [(f"{argument_width}'d{key}", f"{result_width}'d{value}") for key, value in enumerate(values[length])]
+        full = len(entries) == 2 ** argument_width
+        lines.append(f"      4'd{code}: begin")
+        lines += case_block(name, argument, entries, None if full else zero, 8)
+        lines.append("      end")
+    lines += [
+        f"      default: {name} = {zero};",
+        "    endcase",
+        "  endfunction",
+    ]
+    return lines
+
+
+def ruled(text, indent=""):
+    rule = indent + "// " + "-" * (75 - len(indent))
+    return [rule, f"{indent}// {text}", rule, ""]
+
+
+def render_package(tables):
+    rule = "// " + "=" * 75
+    lines = [rule, f"// fft_bank_pkg.sv: bank tables, generated by {GENERATOR}", rule, "", "package fft_bank_pkg;", ""]
+    lines += ruled("Bank table entry of a storage position", "  ")
+    lines += length_function("bank_of", 3, "pos", 6, tables)
+    lines.append("")
+    lines += ruled("Rank of a position within its table entry", "  ")
+    lines += length_function("rank_of", 4, "pos", 6, {length: ranks(tables[length]) for length in tables})
+    lines.append("")
+    lines += ruled("Positions held by a table entry", "  ")
+    lines += length_function("count_of", 4, "bank", 3, {length: counts(tables[length]) for length in tables})
+    lines += ["", "endpackage", ""]
+    return "\n".join(lines)
+
+
+# ---------------------------------------------------------------------------
+# Document tables
+# ---------------------------------------------------------------------------
+
+def rst_table(title, header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+
+    def format_row(row):
+        return ("   " + "  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths))).rstrip()
+
+    return [f".. table:: {title}", "", rule, format_row(header), rule] + [format_row(row) for row in rows] + [rule, ""]
+
+
+def render_doc(tables):
+    rule = ".. " + "=" * 75
+    lines = [rule, f".. bank_map.rst: bank tables, generated by {GENERATOR}", rule, ""]
+
+    lines += [
+        "The bank table g_N(p) of each length is given below, sixteen storage",
+        "positions to a row.",
+        "",
+    ]
+    header = ["Length", "Positions"] + [f"+{offset}" for offset in range(16)]
+    rows = []
+    for length in model.LENGTHS:
+        for first in range(0, length, 16):
+            entries = tables[length][first:first + 16]
+            rows.append([length, f"{first}-{first + len(entries) - 1}"]
+                        + entries + [""] * (16 - len(entries)))
+    lines += rst_table("Bank table g_N(p)", header, rows)
+
+    lines += [
+        "The count cnt_N[j] of positions in each table entry, and the highest row",
+        "that a bank of half 0 reaches at the maximum line count, are given below.",
+        "",
+    ]
+    header = ["Length", "cnt[0]", "cnt[1]", "cnt[2]", "cnt[3]", "cnt[4]", "Max lines", "Highest row"]
+    rows = []
+    for length in model.LENGTHS:
+        highest = max(rows_used(tables[length], (LINES_MAX[length] + 1) // 2)) - 1
+        rows.append([length] + counts(tables[length]) + [LINES_MAX[length], highest])
+    lines += rst_table("Bank table counts", header, rows)
+    return "\n".join(lines).rstrip() + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="bank table search")
+    parser.add_argument("--from-table", action="store_true", help="regenerate outputs from the table file")
+    arguments = parser.parse_args()
+
+    if arguments.from_table:
+        tables, seeds = read_table_file()
+    else:
+        tables = {}
+        seeds = {}
+        for length in model.LENGTHS:
+            seeds[length], tables[length] = find_table(length)
+
+    for length in model.LENGTHS:
+        print(f"N={length:2} seed={seeds[length]:3} counts={counts(tables[length])} "
+              f"lines reachable={lines_reachable(tables[length])} max={LINES_MAX[length]}")
+
+    for path, text in ((TABLE_FILE, render_table_file(tables, seeds)),
+                       (PACKAGE_FILE, render_package(tables)),
+                       (DOC_FILE, render_doc(tables))):
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"wrote {os.path.relpath(path, ROOT)}")
+
+
+if __name__ == "__main__":
+    main()
