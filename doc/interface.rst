@@ -101,10 +101,11 @@ batches follow in start order.
 ----------
 
 An access is requested by holding ``reg_req`` at 1 with ``reg_we``,
-``reg_addr`` and ``reg_wdata`` stable. The port answers with ``reg_ack`` = 1
-for exactly one ``reg_clk`` cycle, at the earliest in the second cycle
-after the one in which it first samples the request, with ``reg_rdata``
-valid in that cycle for a read (0 for a write). The requester holds the
+``reg_addr`` and ``reg_wdata`` stable. A request that is present in cycle
+n is answered with ``reg_ack`` = 1 for exactly one ``reg_clk`` cycle, in
+cycle n+2, with ``reg_rdata`` valid in that cycle for a read (0 for a write
+and outside the acknowledge cycle). Back-to-back accesses therefore take
+three cycles each. The requester holds the
 request until it samples ``reg_ack`` = 1, and in the next cycle either
 drops ``reg_req`` or presents the next request. An access to an address
 that Table 2 does not list, or whose bits [1:0] are not 0, is acknowledged,
@@ -179,6 +180,11 @@ right after a start therefore never shows the previous batch as done.
 Writes to CONFIG and SHIFT while a batch runs take effect at the next
 start.
 
+Done events return in start order, a batch ended by a framing error
+included, and the core spaces them at least 32 ``clk`` cycles apart, so
+that the register side, which needs about four ``reg_clk`` cycles to take
+one, never misses an event.
+
 4. Resets
 =========
 
@@ -201,8 +207,10 @@ core's pipelines, its configuration and the core ends of the crossings.
 falling and stay 0 until the reset has ended and a new start is taken. The
 register side sees the reset within four ``reg_clk`` cycles: it clears
 BUSY, PENDING, START_SEQ and DONE_SEQ, sets ABORTED, and sets CORE_IN_RESET
-until the reset has ended. CONFIG, SHIFT and the sticky flags other than
-ABORTED keep their values, and the register port keeps answering. A start
+until the reset has ended. CONFIG, SHIFT, DONE_COUNT and the sticky flags
+other than ABORTED keep their values, and the register port keeps
+answering. ABORTED is also set at power-up when ``rst_n`` is released after
+``reg_rst_n``, since the core is then in reset alone for a while. A start
 written while CORE_IN_RESET is 1 is refused.
 
 4.3 Register reset alone

@@ -368,7 +368,7 @@ Three reset synchronizers are used.
                                                              of the crossings
    ``u_reg_rst``   ``reg_clk`` ``reg_rst_n``                 the register file
    ``u_link_rst``  ``reg_clk`` ``rst_n`` or ``reg_rst_n``    the register side of the crossings, busy,
-                                                             pending and the sequence number
+                                                             pending and both sequence numbers
    ==============  ==========  ============================  ==========================================
 
 A reset of either domain therefore aborts every batch in the core and

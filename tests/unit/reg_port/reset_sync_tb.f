@@ -1,0 +1,3 @@
+../../../rtl/sync_2ff.sv
+../../../rtl/reset_sync.sv
+reset_sync_tb.sv
