@@ -1,0 +1,140 @@
+# =============================================================================
+# settings.tcl: layout settings of fft_engine, by stage
+# =============================================================================
+
+set design_top              fft_engine
+set platform_dir            $::env(FLOW_HOME)/platforms/asap7
+set results_dir             $::env(PNR_DIR)
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+set tech_lef                $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master            fakeram_256x64
+set macro_lefs              [list $platform_dir/lef/fakeram_256x64.lef]
+
+# Slow corner for setup, with the SRAM's typical view
+set slow_libs {}
+foreach vt {R L SL} {
+    set lib_dir $platform_dir/lib/NLDM
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set macro_libs              [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
+
+# Fractional drive strengths are barred as on the platform. The HB delay cells
+# fall under *xp* too and stay barred until hold repair needs them.
+set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+
+# SLVT is held back until LVT repair is done, to keep it under 35% of cells
+set slvt_cells              *_ASAP7_75t_SL
+
+# =============================================================================
+# Timing
+# =============================================================================
+
+# OCV and the SRAM's derate come with the constraints
+set rc_script               $platform_dir/setRC.tcl
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set site_name               asap7sc7p5t
+set row_height              0.270
+set site_width              0.054
+set die_aspect              1.6
+set core_margin             1.080
+
+# Utilization target of the routed design, and the growth that the
+# synthesized cell area takes on before routing
+set util_target             0.63
+set growth_scan             0.11
+set growth_tree_repair      0.15
+
+set keepout_size            25.0
+set keepout_x_fraction      0.35
+set keepout_y_fraction      0.50
+set keepout_layers          {M1 M2 M3 M4 M5}
+
+set macro_halo              2.0
+set macro_channel           12.0
+set macro_grid              0.048
+
+set pin_layers_west_east    {M4 M6}
+set pin_layers_north        {M5 M7}
+set pin_edge_margin         4.0
+set pin_patterns_west       {in_*}
+set pin_patterns_east       {out_*}
+set pin_patterns_north      {reg_* clk rst_n test_mode scan_*}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+# Power for the drop budget is an estimate until the workload gives a figure,
+# scaled from about 90 mW for 23,000 um2 of placed cells at 1.35 GHz
+set supply_volts            0.63
+set ir_drop_fraction        0.02
+set sram_power_mw           3.0
+set cell_power_per_um2      0.0039
+
+#   layer                   width   pitch   offset
+set grid_rail_m1            {M1     0.018   0.54    0.0}
+set grid_rail_m2            {M2     0.018   0.54    0.0}
+set grid_m5                 {M5     0.216   10.80   2.70}
+set grid_m6                 {M6     0.288   10.80   2.70}
+set grid_m7                 {M7     0.544   21.60   5.40}
+set grid_m8                 {M8     1.600   10.80   5.40}
+
+# V6 and V7 arrays at the default cut pitch break the via spacing rule
+set grid_cut_pitch_v6       0.078
+set grid_cut_pitch_v7       0.078
+
+# Sheet resistance in ohm per square, from the platform's layer values
+array set sheet_ohm {
+    M1 1.27  M2 0.83  M5 0.46  M6 0.38  M7 0.40  M8 0.34
+}
+
+# =============================================================================
+# Taps
+# =============================================================================
+
+set tap_master              TAPCELL_ASAP7_75t_R
+set tap_distance            25.0
+set row_min_width           14.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chain_count        16
+
+# The reg_clk flops lead the chain under the register port, so scan_in[7]
+# alone is timed against reg_clk
+set scan_register_chain     7
+set scan_flop_pattern       DFFHQN*
+set scan_cell_prefix        SDFH
+set nonscan_flop_pattern    DFFASRHQN*
+set lockup_cell             DLLx1_ASAP7_75t_L
+set scan_enable_buffer      BUFx4_ASAP7_75t_L
+set scan_enable_fanout      32
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_density           0.65
+set signal_layers           M2-M7
+set route_layer_adjustment  0.25
+set clock_layers            M4-M7
+set setup_margin            0.0

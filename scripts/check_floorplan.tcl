@@ -1,0 +1,483 @@
+# =============================================================================
+# check_floorplan.tcl: placed design held to floorplan and scan targets
+# =============================================================================
+
+# Targets of the specification, kept here so that the flow's settings are
+# checked against them rather than taken as given
+set target_aspect           1.6
+set target_util             63.0
+array set util_window {
+    placed                  {55.0 63.0}
+    routed                  {61.0 63.0}
+}
+set target_keepout_size     25.0
+set target_keepout_x        0.35
+set target_keepout_y        0.50
+set target_keepout_layers   {M1 M2 M3 M4 M5}
+set target_min_channel      10.0
+set target_chain_count      16
+set target_signal_layers    {M1 M2 M3 M4 M5 M6 M7}
+set target_pin_edges {
+    west  {M4 M6} {in_*}
+    east  {M4 M6} {out_*}
+    north {M5 M7} {reg_* scan_* clk rst_n test_mode}
+}
+
+set failures 0
+set checks 0
+
+proc report {name ok detail} {
+    incr ::checks
+    if {$ok} {
+        puts [format "PASS  %-22s %s" $name $detail]
+    } else {
+        incr ::failures
+        puts [format "FAIL  %-22s %s" $name $detail]
+    }
+}
+
+proc need_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "environment variable $name is not set"
+    }
+    return $::env($name)
+}
+
+proc need_file {path} {
+    if {![file readable $path] || [file size $path] == 0} {
+        error "missing or empty file $path"
+    }
+    return $path
+}
+
+proc need_setting {name} {
+    if {![info exists ::$name]} {
+        error "flow settings have no $name"
+    }
+    return [set ::$name]
+}
+
+proc layer_number {name} {
+    if {![regexp {^M([0-9]+)$} $name -> number]} {
+        error "not a metal layer: $name"
+    }
+    return $number
+}
+
+# Repair may buffer a scan connection, so the net of a scan input is traced
+# back through buffers and pairs of inverters to the output before it
+proc stitched {net source} {
+    set inversions 0
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {$net eq $source} {
+            return [expr {$inversions % 2 == 0}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^INV} $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+proc run_checks {} {
+    set settings_file [need_file [need_env CHECK_SETTINGS]]
+    set def_file [need_file [need_env CHECK_DEF]]
+    set chains_file [need_file [need_env CHECK_CHAINS]]
+    set stage [need_env CHECK_STAGE]
+    if {![info exists ::util_window($stage)]} {
+        error "CHECK_STAGE must be one of [array names ::util_window], not $stage"
+    }
+
+    # Flow settings, as globals
+    uplevel #0 [list source $settings_file]
+    foreach name {tech_lef cell_lefs macro_lefs macro_master die_aspect util_target
+                  keepout_size keepout_x_fraction keepout_y_fraction keepout_layers
+                  signal_layers clock_layers scan_chain_count} {
+        need_setting $name
+    }
+
+    # =========================================================================
+    # Settings
+    # =========================================================================
+
+    report settings_targets [expr {abs($::die_aspect - $::target_aspect) < 1e-9 &&
+                                   abs(100.0 * $::util_target - $::target_util) < 1e-9 &&
+                                   $::keepout_size == $::target_keepout_size &&
+                                   $::keepout_x_fraction == $::target_keepout_x &&
+                                   $::keepout_y_fraction == $::target_keepout_y &&
+                                   $::keepout_layers eq $::target_keepout_layers &&
+                                   $::scan_chain_count == $::target_chain_count}] \
+        "aspect $::die_aspect, utilization $::util_target, keep-out $::keepout_size at\
+         $::keepout_x_fraction/$::keepout_y_fraction on $::keepout_layers, $::scan_chain_count chains"
+
+    foreach {kind range} [list signal $::signal_layers clock $::clock_layers] {
+        if {![regexp {^(M[0-9]+)-(M[0-9]+)$} $range -> low high]} {
+            report routing_layers_$kind 0 "cannot read layer range '$range'"
+            continue
+        }
+        set ok [expr {[lsearch -exact $::target_signal_layers $low] >= 0 &&
+                      [lsearch -exact $::target_signal_layers $high] >= 0 &&
+                      [layer_number $low] <= [layer_number $high]}]
+        report routing_layers_$kind $ok "$range, allowed [lindex $::target_signal_layers 0]\
+            to [lindex $::target_signal_layers end]"
+    }
+
+    # =========================================================================
+    # Design
+    # =========================================================================
+
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef [need_file $lef]
+    }
+    read_def $def_file
+
+    set block [ord::get_db_block]
+    set tech [$block getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_w [expr {[$die dx] / double($dbu)}]
+    set die_h [expr {[$die dy] / double($dbu)}]
+    set insts [$block getInsts]
+    if {[llength $insts] == 0} {
+        error "the DEF has no components"
+    }
+
+    # A DEF keeps no core box, so it is taken as the span of the rows and
+    # the macros, which lie flush with the core's north and south edges
+    set core_box {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend core_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst $insts {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend core_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $core_box] == 0} {
+        error "the DEF has no rows"
+    }
+    set core [odb::Rect]
+    $core init [tcl::mathfunc::min {*}[lmap box $core_box {lindex $box 0}]] \
+        [tcl::mathfunc::min {*}[lmap box $core_box {lindex $box 1}]] \
+        [tcl::mathfunc::max {*}[lmap box $core_box {lindex $box 2}]] \
+        [tcl::mathfunc::max {*}[lmap box $core_box {lindex $box 3}]]
+
+    report outline_aspect [expr {abs($die_w / $die_h - $::target_aspect) < 0.001}] \
+        [format "%.3f x %.3f um, %.4f" $die_w $die_h [expr {$die_w / $die_h}]]
+
+    # Keep-out
+    set keepout_cx [expr {round($::target_keepout_x * [$die dx])}]
+    set keepout_cy [expr {round($::target_keepout_y * [$die dy])}]
+    set half_size [expr {round($::target_keepout_size * $dbu / 2.0)}]
+    set tolerance [expr {max(1, round([$tech getManufacturingGrid]))}]
+    set keepout {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {abs([$box getDX] - 2 * $half_size) <= $tolerance && abs([$box getDY] - 2 * $half_size) <= $tolerance} {
+            set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$keepout eq ""} {
+        report keepout_position 0 "no placement blockage of $::target_keepout_size um square"
+        return
+    }
+    lassign $keepout kx1 ky1 kx2 ky2
+    set offset_x [expr {abs(($kx1 + $kx2) / 2.0 - $keepout_cx) / $dbu}]
+    set offset_y [expr {abs(($ky1 + $ky2) / 2.0 - $keepout_cy) / $dbu}]
+    report keepout_position [expr {$offset_x <= 0.01 && $offset_y <= 0.01}] \
+        [format "centre %.3f %.3f um, %.3f and %.3f um off its place" \
+             [expr {($kx1 + $kx2) / 2.0 / $dbu}] [expr {($ky1 + $ky2) / 2.0 / $dbu}] $offset_x $offset_y]
+
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] <= $kx1 && [$box yMin] <= $ky1 && [$box xMax] >= $kx2 && [$box yMax] >= $ky2} {
+            lappend blocked [[$box getTechLayer] getName]
+        }
+    }
+    set missing {}
+    foreach layer $::target_keepout_layers {
+        if {[lsearch -exact $blocked $layer] < 0} {
+            lappend missing $layer
+        }
+    }
+    report keepout_routing [expr {[llength $missing] == 0}] \
+        "blocked on [lsort -unique $blocked], missing [expr {[llength $missing] ? $missing : {none}}]"
+
+    set intruders {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        if {[$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
+            lappend intruders [$inst getName]
+        }
+    }
+    set wires 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {[lsearch -exact $::target_keepout_layers $layer] >= 0 &&
+                    [$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
+                    incr wires
+                }
+            }
+        }
+    }
+    report keepout_free [expr {[llength $intruders] == 0 && $wires == 0}] \
+        "[llength $intruders] cells [lrange $intruders 0 2], $wires supply wires on M1-M5"
+
+    # Utilization of cells, taps and macros over the core less the keep-out
+    set area 0.0
+    set macros {}
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            continue
+        }
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        if {[$master getName] eq $::macro_master} {
+            lappend macros $inst
+        }
+    }
+    set free [expr {[$core dx] * double([$core dy]) - ($kx2 - $kx1) * double($ky2 - $ky1)}]
+    set util [expr {100.0 * $area / $free}]
+    lassign $::util_window($stage) low high
+    report utilization [expr {$util >= $low && $util <= $high}] \
+        [format "%.2f%% at %s, window %.1f to %.1f%% for %.0f%% routed" $util $stage $low $high $::target_util]
+
+    # Pins
+    set wrong {}
+    set placed_pins 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set edge ""
+        foreach {side layers patterns} $::target_pin_edges {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set edge $side
+                    set allowed $layers
+                    break
+                }
+            }
+            if {$edge ne ""} {
+                break
+            }
+        }
+        set pins [$bterm getBPins]
+        if {$edge eq "" || [llength $pins] == 0} {
+            lappend wrong "$name (no edge or not placed)"
+            continue
+        }
+        foreach pin $pins {
+            foreach box [$pin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                switch $edge {
+                    west  {set on_edge [expr {[$box xMin] == [$die xMin]}]}
+                    east  {set on_edge [expr {[$box xMax] == [$die xMax]}]}
+                    north {set on_edge [expr {[$box yMax] == [$die yMax]}]}
+                }
+                if {!$on_edge || [lsearch -exact $allowed $layer] < 0} {
+                    lappend wrong "$name ($layer, not on the $edge edge on $allowed)"
+                }
+            }
+        }
+        incr placed_pins
+    }
+    report pin_edges [expr {[llength $wrong] == 0}] \
+        "$placed_pins signal pins, [llength $wrong] wrong [lrange $wrong 0 2]"
+
+    # Macros in pairs facing a channel, in rows on the north and south edges
+    set grid [$tech getManufacturingGrid]
+    set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+    lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+    set faults {}
+    set rows [dict create]
+    foreach inst $macros {
+        set name [$inst getName]
+        set orient [$inst getOrient]
+        set box [$inst getBBox]
+        lassign [$inst getOrigin] x y
+        if {$orient ni {R0 MY}} {
+            lappend faults "$name turned $orient"
+            continue
+        }
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            lappend faults "$name off the manufacturing grid"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            if {($centre - $m4_origin) % $m4_step != 0} {
+                lappend faults "$name pin [[$iterm getMTerm] getName] off the M4 tracks"
+                break
+            }
+        }
+        set row_key [expr {[$box yMax] == [$core yMax] || [$core yMax] - [$box yMax] < $m4_step ? "north" :
+                           [$box yMin] - [$core yMin] < $m4_step ? "south" : "inner"}]
+        if {$row_key eq "inner"} {
+            lappend faults "$name is on neither core edge"
+            continue
+        }
+        dict lappend rows $row_key [list [$box xMin] [$box xMax] $orient $name]
+    }
+    foreach row_key [dict keys $rows] {
+        set row [lsort -integer -index 0 [dict get $rows $row_key]]
+        for {set index 0} {$index < [llength $row]} {incr index} {
+            lassign [lindex $row $index] lx ux orient name
+            if {$index + 1 < [llength $row]} {
+                set next_lx [lindex $row [expr {$index + 1}] 0]
+                if {$next_lx < $ux} {
+                    lappend faults "$name overlaps its neighbour"
+                }
+            }
+            # MY has its pins on the east side and pairs with an R0 east of it
+            if {$index % 2 == 0} {
+                lassign [lindex $row [expr {$index + 1}]] partner_lx partner_ux partner_orient partner
+                if {$orient ne "MY" || $partner_orient ne "R0"} {
+                    lappend faults "$name ($orient) and $partner ($partner_orient) do not face each other"
+                } elseif {($partner_lx - $ux) / double($dbu) < $::target_min_channel} {
+                    lappend faults [format "%s channel %.2f um" $name [expr {($partner_lx - $ux) / double($dbu)}]]
+                }
+            }
+        }
+    }
+    report macros [expr {[llength $macros] == 20 && [llength $faults] == 0 &&
+                         [dict exists $rows north] && [dict exists $rows south] &&
+                         [llength [dict get $rows north]] == 10}] \
+        "[llength $macros] of $::macro_master, [llength $faults] faults [lrange $faults 0 2]"
+
+    # =========================================================================
+    # Scan chains
+    # =========================================================================
+
+    set chains {}
+    set current ""
+    set ended 0
+    set handle [open $chains_file]
+    set line_number 0
+    while {[gets $handle line] >= 0} {
+        incr line_number
+        if {[regexp {^\s*(#.*)?$} $line]} {
+            continue
+        }
+        if {[regexp {^chain ([0-9]+) (\S+) (\S+) ([0-9]+)$} $line -> index scan_in scan_out length]} {
+            set current $index
+            dict set chains $index [dict create scan_in $scan_in scan_out $scan_out length $length cells {}]
+        } elseif {[regexp {^(flop|lockup) (\S+) (\S+)$} $line -> kind name clock] && $current ne ""} {
+            dict with chains $current {
+                lappend cells [list $kind $name $clock]
+            }
+        } elseif {$line eq "end"} {
+            set ended 1
+        } else {
+            close $handle
+            error "$chains_file line $line_number cannot be read: $line"
+        }
+    }
+    close $handle
+    if {!$ended} {
+        error "$chains_file has no end line"
+    }
+
+    set lengths {}
+    set chain_faults {}
+    set chain_flops 0
+    dict for {index chain} $chains {
+        set flops {}
+        foreach cell [dict get $chain cells] {
+            if {[lindex $cell 0] eq "flop"} {
+                lappend flops [lindex $cell 1]
+            }
+        }
+        if {[llength $flops] != [dict get $chain length]} {
+            lappend chain_faults "chain $index lists [llength $flops] flops, not [dict get $chain length]"
+        }
+        lappend lengths [llength $flops]
+        incr chain_flops [llength $flops]
+
+        # Each cell's scan input must come from the cell before it
+        set net [[$block findBTerm [dict get $chain scan_in]] getNet]
+        set last_clock ""
+        set crossings 0
+        foreach cell [dict get $chain cells] {
+            lassign $cell kind name clock
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend chain_faults "chain $index: no instance $name"
+                break
+            }
+            set input [expr {$kind eq "flop" ? "SI" : "D"}]
+            set output [expr {$kind eq "flop" ? "QN" : "Q"}]
+            if {![stitched [[$inst findITerm $input] getNet] $net]} {
+                lappend chain_faults "chain $index: $name/$input is not stitched"
+                break
+            }
+            if {$kind eq "flop" && $last_clock ne "" && $clock ne $last_clock} {
+                incr crossings
+            }
+            if {$kind eq "flop"} {
+                set last_clock $clock
+            }
+            set net [[$inst findITerm $output] getNet]
+        }
+        set out_bterm [$block findBTerm [dict get $chain scan_out]]
+        if {$out_bterm eq "NULL" || ![stitched [$out_bterm getNet] $net]} {
+            lappend chain_faults "chain $index: [dict get $chain scan_out] is not on the last flop"
+        }
+        if {$crossings > 1} {
+            lappend chain_faults "chain $index changes clock $crossings times"
+        }
+    }
+    set scan_flops 0
+    foreach inst $insts {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+    if {$scan_flops != $chain_flops} {
+        lappend chain_faults "$scan_flops scan flops in the design, $chain_flops in the chains"
+    }
+    set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+    report scan_chains [expr {[dict size $chains] == $::target_chain_count && $spread >= 0 && $spread <= 1 &&
+                              [llength $chain_faults] == 0}] \
+        "[dict size $chains] chains of [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]\
+         to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] flops,\
+         [llength $chain_faults] faults [lrange $chain_faults 0 2]"
+}
+
+if {[catch {run_checks} message]} {
+    puts "FAIL  check could not run: $message"
+    exit 1
+}
+if {$checks == 0} {
+    puts "FAIL  no check ran"
+    exit 1
+}
+puts "$checks checks, $failures failed"
+exit [expr {$failures > 0 ? 1 : 0}]
