@@ -25,6 +25,10 @@ SYNTH_REPORTS    ?= $(SYNTH_DIR)/reports
 SYNTH_LOG        ?= $(SYNTH_DIR)/synth.log
 SYNTH_UNITS      ?= $(SYNTH_REPORTS)/cells_by_unit.txt
 
+# Last netlist of the layout and its scan chains, for the netlist checks
+LAYOUT_NETLIST   ?= $(BUILD)/pnr/final.v
+LAYOUT_CHAINS    ?= $(BUILD)/pnr/scan_chains.txt
+
 SDC_FUNC         ?= constraints/func.sdc
 SDC_SHIFT        ?= constraints/shift.sdc
 SDC_FLOW         ?= constraints/flow.sdc
@@ -107,5 +111,12 @@ $(SYNTH_UNITS): $(SYNTH_NETLIST) scripts/count_cells.py
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_UNITS)
+
+# -----------------------------------------------------------------------------
+# Netlist checks
+# -----------------------------------------------------------------------------
+
+include tools/equiv.mk
+include tools/scan_shift.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
