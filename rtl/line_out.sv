@@ -73,33 +73,33 @@ module line_out
   end
 
   // -------------------------------------------------------------------------
-  // Read issue and credits
+  // Read requests and credits
   // -------------------------------------------------------------------------
 
-  logic       issuing_q;
+  logic       reading_q;
   logic [9:0] remaining_q;
   logic [3:0] credit_q;
-  logic       issue;
-  logic       issue_last;
+  logic       read_now;
+  logic       read_last;
   logic       pop;
 
-  assign issue      = issuing_q & (credit_q != 4'd0);
-  assign issue_last = issue & (remaining_q == 10'd1);
+  assign read_now      = reading_q & (credit_q != 4'd0);
+  assign read_last = read_now & (remaining_q == 10'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issuing_q <= 1'b0;
+      reading_q <= 1'b0;
     end else if (start) begin
-      issuing_q <= 1'b1;
-    end else if (issue_last) begin
-      issuing_q <= 1'b0;
+      reading_q <= 1'b1;
+    end else if (read_last) begin
+      reading_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       remaining_q <= 10'((samples + 12'd3) >> 2);
-    end else if (issue) begin
+    end else if (read_now) begin
       remaining_q <= remaining_q - 10'd1;
     end
   end
@@ -108,7 +108,7 @@ module line_out
     if (rst) begin
       credit_q <= 4'(DEPTH);
     end else begin
-      credit_q <= credit_q - 4'(issue) + 4'(pop);
+      credit_q <= credit_q - 4'(read_now) + 4'(pop);
     end
   end
 
@@ -116,7 +116,7 @@ module line_out
     if (rst) begin
       reads_done <= 1'b0;
     end else begin
-      reads_done <= issue_last;
+      reads_done <= read_last;
     end
   end
 
@@ -157,7 +157,7 @@ module line_out
       odd_q      <= 1'b0;
       rotation_q <= '0;
       started_q  <= 1'b0;
-    end else if (issue) begin
+    end else if (read_now) begin
       for (int j = 0; j < J; j++) begin
         k1_q[j] <= (k1_q[j] + k1_step) & power_mask;
         k2_q[j] <= k2_sum[j] >= 3'd3 ? 2'(k2_sum[j] - 3'd3) : 2'(k2_sum[j]);
@@ -199,21 +199,21 @@ module line_out
     if (rst) begin
       u1_beat <= 1'b0;
     end else begin
-      u1_beat <= issue;
+      u1_beat <= read_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (read_now) begin
       for (int j = 0; j < J; j++) begin
-        u1_valid[j]    <= ~(issue_last & short_last & (j >= 2));
+        u1_valid[j]    <= ~(read_last & short_last & (j >= 2));
         u1_position[j] <= 6'(10'(upper_digits[j]) << log2p) | bit_reverse(k1_q[j], log2p);
         u1_odd[j]      <= odd_q ^ (7'(offset_q) + 7'(j) >= points);
       end
       u1_rotation <= rotation_q;
       u1_advance  <= started_q & (offset_q == 6'd0) & ~odd_q;
       u1_first    <= ~started_q;
-      u1_last     <= issue_last;
+      u1_last     <= read_last;
     end
   end
 
@@ -489,7 +489,7 @@ module line_out
     end
   end
 
-  assign busy = issuing_q | u1_beat | u2_beat | (|read_enable) | (|line_beat) | not_empty | skid_valid | out_valid
+  assign busy = reading_q | u1_beat | u2_beat | (|read_enable) | (|line_beat) | not_empty | skid_valid | out_valid
               | reads_done | sent_last;
 
 endmodule

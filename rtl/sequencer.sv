@@ -57,7 +57,7 @@ module sequencer
 );
 
   // A pass or an unload may start this many cycles after the last read
-  // address of a pass was issued: its first read then reaches the macro
+  // address of a pass was sent: its first read then reaches the macro
   // after the last write.
   localparam logic [3:0] PASS_GAP     = 4'(PASS_LATENCY - 3);
 
