@@ -18,7 +18,7 @@ module addr_gen
   input  logic                                                  read_set,
   input  logic [3:0]                                            length,
   input  logic [7:0]                                            lines,
-  output logic                                                  reads_done,
+  output logic                                                  pass_reads_done,
   output logic                                                  busy,
 
   output logic [SETS-1:0][HALVES-1:0][BANKS-1:0]                read_enable,
@@ -164,9 +164,9 @@ module addr_gen
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reads_done <= 1'b0;
+      pass_reads_done <= 1'b0;
     end else begin
-      reads_done <= pass_end;
+      pass_reads_done <= pass_end;
     end
   end
 
@@ -511,6 +511,6 @@ module addr_gen
   end
 
   assign busy = running_q | a1_valid | a2_valid | (|line_valid) | (|read_enable) | (|write_enable)
-              | (|lane_v2) | (|lane_v3) | (|lane_v5) | reads_done;
+              | (|lane_v2) | (|lane_v3) | (|lane_v5) | pass_reads_done;
 
 endmodule

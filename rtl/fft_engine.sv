@@ -124,7 +124,7 @@ module fft_engine
   logic [2:0]      pass_stage;
   logic [1:0]      pass_shift;
   logic            pass_read_set;
-  logic            reads_done;
+  logic            pass_reads_done;
   logic            addr_gen_busy;
   logic            unload_start;
   logic [3:0]      back_length;
@@ -169,7 +169,7 @@ module fft_engine
     .pass_stage       (pass_stage),
     .pass_shift       (pass_shift),
     .pass_read_set    (pass_read_set),
-    .reads_done       (reads_done),
+    .pass_reads_done       (pass_reads_done),
     .addr_gen_busy    (addr_gen_busy),
     .lane_overflow    (|lane_overflow),
     .unload_start     (unload_start),
@@ -276,7 +276,7 @@ module fft_engine
     .read_set          (pass_read_set),
     .length            (front_length),
     .lines             (front_lines),
-    .reads_done        (reads_done),
+    .pass_reads_done   (pass_reads_done),
     .busy              (addr_gen_busy),
     .read_enable       (read_enable),
     .read_row          (read_row),

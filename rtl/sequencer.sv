@@ -35,7 +35,7 @@ module sequencer
   output logic [2:0]      pass_stage,
   output logic [1:0]      pass_shift,
   output logic            pass_read_set,
-  input  logic            reads_done,
+  input  logic            pass_reads_done,
   input  logic            addr_gen_busy,
   input  logic            lane_overflow,
 
@@ -170,7 +170,7 @@ module sequencer
         end
       end
       FRONT_RUN: begin
-        if (reads_done) begin
+        if (pass_reads_done) begin
           front_next = last_pass ? FRONT_FINISH : FRONT_WAIT;
         end
       end
@@ -260,7 +260,7 @@ module sequencer
   always_ff @(posedge clk) begin
     if (front_state == FRONT_SETUP) begin
       pass_index <= '0;
-    end else if (front_state == FRONT_RUN && reads_done) begin
+    end else if (front_state == FRONT_RUN && pass_reads_done) begin
       pass_index <= pass_index + 3'd1;
     end
   end
@@ -268,7 +268,7 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       gap_q <= '0;
-    end else if (front_state == FRONT_RUN && reads_done) begin
+    end else if (front_state == FRONT_RUN && pass_reads_done) begin
       gap_q <= PASS_GAP;
     end else if (gap_q != 4'd0) begin
       gap_q <= gap_q - 4'd1;
