@@ -12,7 +12,7 @@ PNR_THREADS ?= 8
 STAMPS      := $(PNR_DIR)/stamps
 OPENROAD    ?= openroad
 
-.PHONY: all pnr place floorplan pictures figures check-floorplan check-floorplan-selftest clean-pnr FORCE
+.PHONY: all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -37,7 +37,8 @@ FORCE:
 # Layout stages
 # =============================================================================
 
-FLOW_COMMON := $(call stamp,flow/common.tcl) $(call stamp,flow/settings.tcl)
+FLOW_COMMON := $(call stamp,flow/common.tcl) $(call stamp,flow/settings.tcl) \
+               $(call stamp,flow/layout.sdc)
 
 # The flow constraints source the mode files, so each of those counts too;
 # timing first steers the layout at global placement
@@ -83,8 +84,60 @@ $(PNR_DIR)/7_placed.odb: $(call stamp,flow/timing_place.tcl) $(FLOW_COMMON) \
                          $(call stamp,$(PNR_DIR)/6_scan_stitch.odb)
 	$(call run_stage,timing_place)
 
+$(PNR_DIR)/8_cts.odb: $(call stamp,flow/cts.tcl) $(FLOW_COMMON) \
+                     $(call stamp,$(PNR_DIR)/7_placed.odb) $(SDC_STAMPS)
+	$(call run_stage,cts)
+
+$(PNR_DIR)/9_global_route.odb: $(call stamp,flow/global_route.tcl) $(FLOW_COMMON) \
+                               $(call stamp,$(PNR_DIR)/8_cts.odb)
+	$(call run_stage,global_route)
+
+$(PNR_DIR)/10_detail_route.odb: $(call stamp,flow/detail_route.tcl) $(FLOW_COMMON) \
+                                $(call stamp,$(PNR_DIR)/9_global_route.odb)
+	$(call run_stage,detail_route)
+
+$(PNR_DIR)/11_eco.odb: $(call stamp,flow/eco.tcl) $(FLOW_COMMON) \
+                      $(call stamp,$(PNR_DIR)/10_detail_route.odb)
+	$(call run_stage,eco)
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+PLATFORM_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT       ?= klayout
+
+# The kit ships no layout of fakeram_256x64, so it stays an empty cell, as
+# in the stock flow, and sign-off takes it as a black box
+define stream_gds
+	@mkdir -p $(PNR_DIR)/logs
+	@/usr/bin/time -v -o $(PNR_DIR)/logs/gds_$(notdir $(2)).time \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(PLATFORM_LEFS)" \
+	  -rd cell_gds="$(PLATFORM_GDS)" -rd abstract='fakeram_.*' \
+	  > $(PNR_DIR)/logs/gds_$(notdir $(2)).log 2>&1 \
+	  || { rm -f $(2); tail -n 20 $(PNR_DIR)/logs/gds_$(notdir $(2)).log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/logs/gds_$(notdir $(2)).log
+endef
+
+# The ECO stage writes the final DEF and netlist beside its database
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/11_eco.odb
+	@test -s $@ || { echo "$@ is missing; remove $(PNR_DIR)/11_eco.odb to run the ECO stage again"; exit 1; }
+
+$(PNR_DIR)/final.gds: $(call stamp,$(PNR_DIR)/final.def) $(call stamp,flow/gds.py)
+	$(call stream_gds,$(PNR_DIR)/final.def,$@)
+
 floorplan: $(PNR_DIR)/3_taps.odb
 place: $(PNR_DIR)/7_placed.odb
+cts: $(PNR_DIR)/8_cts.odb
+global-route: $(PNR_DIR)/9_global_route.odb
+route: $(PNR_DIR)/10_detail_route.odb
+eco: $(PNR_DIR)/11_eco.odb
+gds: $(PNR_DIR)/final.gds
+final: eco gds $(PNR_DIR)/images/final.png check-floorplan-routed clock-report
 pnr: place pictures check-floorplan
 
 # =============================================================================
@@ -99,23 +152,64 @@ $(PNR_DIR)/images/%.png: $(call stamp,$(PNR_DIR)/%.odb) $(call stamp,flow/pictur
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_$*.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/logs/picture_$*.log; exit 1; }
 
+$(PNR_DIR)/images/final.png: $(call stamp,$(PNR_DIR)/final.def) $(call stamp,flow/picture.tcl)
+	@mkdir -p $(@D)
+	@PNR_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/picture_final.log; exit 1; }
+
 pictures: $(foreach stage,$(STAGE_NAMES),$(PNR_DIR)/images/$(stage).png)
 
-# One line a stage: run time, peak memory, cells, utilization, slack, SLVT
-STAGE_SCRIPTS := floorplan power_grid taps scan_swap global_place scan_stitch timing_place
+# One line a stage that has run: run time, peak memory, cells, utilization,
+# slack at SS (setup) and FF (hold), overflow, router violations, SLVT
+FIGURE_STAGES := 1_floorplan:floorplan 2_power_grid:power_grid 3_taps:taps 4_scan_swap:scan_swap \
+                 5_global_place:global_place 6_scan_stitch:scan_stitch 7_placed:timing_place \
+                 8_cts:cts 9_global_route:global_route 10_detail_route:detail_route 11_eco:eco
 
-figures: place
-	@printf '%-16s %9s %9s %8s %8s %9s %6s\n' stage time_s peak_MB cells util_pct wns_ps slvt
-	@for pair in $(join $(addsuffix :,$(STAGE_NAMES)),$(STAGE_SCRIPTS)); do \
+figures:
+	@printf '%-16s %8s %8s %7s %7s %8s %10s %8s %8s %5s %6s\n' stage time_s peak_MB cells util_pct \
+	  wns_ps tns_ps hold_ps overflow drc slvt
+	@for pair in $(FIGURE_STAGES); do \
 	  stage=$${pair%%:*}; script=$${pair#*:}; \
+	  test -f $(PNR_DIR)/reports/$$stage.figures -a -f $(PNR_DIR)/logs/$$script.time || continue; \
 	  awk -v stage=$$stage ' \
 	    FILENAME ~ /time$$/ && /Elapsed/ { n = split($$NF, t, ":"); s = 0; for (i = 1; i <= n; i++) s = s * 60 + t[i] } \
 	    FILENAME ~ /time$$/ && /Maximum resident/ { mb = $$NF / 1024 } \
 	    FILENAME ~ /figures$$/ { f[$$1] = $$2 } \
-	    END { printf "%-16s %9.1f %9.0f %8s %8s %9s %6s\n", stage, s, mb, f["cells"], f["utilization"], \
-	          f["setup_wns_ps"], f["slvt_pct"] }' \
+	    END { \
+	          printf "%-16s %8.1f %8.0f %7s %7s %8s %10s %8s %8s %5s %6s\n", stage, s, mb, f["cells"], \
+	          f["utilization"], f["setup_wns_ps"], f["setup_tns_ps"], \
+	          ("hold_wns_ps" in f ? f["hold_wns_ps"] : "-"), ("overflow_tracks" in f ? f["overflow_tracks"] : "-"), \
+	          ("drc" in f ? f["drc"] : "-"), f["slvt_pct"] }' \
 	    $(PNR_DIR)/logs/$$script.time $(PNR_DIR)/reports/$$stage.figures; \
 	done
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+# Insertion delay and skew at the port registers of one stage, at each corner
+CLOCK_STAGE ?= 11_eco
+
+clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	@status=0; for corner in slow fast typical; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+	    PNR_SDC=$(SYNTH_SDC) $(PNR_EXE) -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/logs/clock_report_$(CLOCK_STAGE)_$$corner.log 2>&1 || status=1; \
+	  grep -v -E '^(read |wrote |generated-by|\[)' $(PNR_DIR)/logs/clock_report_$(CLOCK_STAGE)_$$corner.log \
+	    | tee $(PNR_DIR)/reports/$(CLOCK_STAGE)_clock_$$corner.txt; \
+	done; exit $$status
+
+# The report must fail on a bar that the tree cannot meet
+clock-report-selftest: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	@if CLOCK_PORT_FLOOR=1.0 CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=slow PNR_DIR=$(PNR_DIR) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(SYNTH_SDC) $(PNR_EXE) -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/logs/clock_report_selftest.log 2>&1; then \
+	  echo "selftest: clock report passed a bar of 1 ps"; exit 1; \
+	else \
+	  echo "selftest: clock report failed as it must on a bar of 1 ps:" \
+	       "$$(grep -h -m 1 'FAIL' $(PNR_DIR)/logs/clock_report_selftest.log)"; \
+	fi
 
 # =============================================================================
 # Floorplan and scan checks
@@ -131,11 +225,19 @@ check-floorplan: $(PNR_DIR)/7_placed.odb
 	  CHECK_STAGE=$(CHECK_STAGE) PNR_DIR=$(PNR_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# The routed design, with its wires, against the same targets
+ROUTED_DEF ?= $(PNR_DIR)/final.def
+
+check-floorplan-routed: $(PNR_DIR)/11_eco.odb
+	@CHECK_DEF=$(ROUTED_DEF) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) \
+	  CHECK_STAGE=routed PNR_DIR=$(PNR_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
 # Each case breaks one rule in a copy of the inputs, and the check must fail on it
 SELFTEST     := $(PNR_DIR)/selftest
 SRAM_MASTER  := fakeram_256x64
 
-check-floorplan-selftest: $(PNR_DIR)/7_placed.odb
+check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/11_eco.odb
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@sed '0,/$(SRAM_MASTER) + FIXED ( \([0-9]*\) \([0-9]*\) ) FN ;/s//$(SRAM_MASTER) + FIXED ( \1 \2 ) N ;/' \
 	  $(CHECK_DEF) > $(SELFTEST)/orientation.def
@@ -166,12 +268,21 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb
 	    echo "selftest: failed as it must on $$(basename $$def) $$(basename $$chains) $$(basename $$flow):" \
 	         "$$(grep -h '^FAIL' $(SELFTEST)/$$(basename $$def)_$$(basename $$chains)_$$(basename $$flow).log | head -n 1)"; \
 	  fi; \
-	done; exit $$status
+	done; \
+	sed '0,/ + ROUTED M2 /s// + ROUTED M8 /' $(ROUTED_DEF) > $(SELFTEST)/routed_layers.def; \
+	if CHECK_DEF=$(SELFTEST)/routed_layers.def CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) \
+	   CHECK_STAGE=routed PNR_DIR=$(PNR_DIR) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	   > $(SELFTEST)/routed_layers.log 2>&1; then \
+	  echo "selftest: check passed on routed_layers.def"; status=1; \
+	else \
+	  echo "selftest: failed as it must on routed_layers.def:" \
+	       "$$(grep -h '^FAIL' $(SELFTEST)/routed_layers.log | head -n 1)"; \
+	fi; exit $$status
 
 # =============================================================================
 # Housekeeping
 # =============================================================================
 
 clean-pnr:
-	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/logs $(PNR_DIR)/reports \
-	       $(PNR_DIR)/images $(STAMPS)
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/final.gds $(PNR_DIR)/logs \
+	       $(PNR_DIR)/reports $(PNR_DIR)/images $(STAMPS)

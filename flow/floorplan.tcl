@@ -111,7 +111,7 @@ if {[llength $macros] != 20} {
 }
 
 set pair_offset [snap_up [expr {$macro_width + $macro_channel}] $macro_grid]
-set pair_pitch [snap_up [expr {$pair_offset + $macro_width}] $macro_grid]
+set pair_pitch [snap_up [expr {$pair_offset + $macro_width + $macro_pair_gap}] $macro_grid]
 set row_length [expr {4 * $pair_pitch + $pair_offset + $macro_width}]
 set row_x [snap_down [expr {$core_lx + ($core_width - $row_length) / 2.0}] $macro_grid]
 set row_y(1) [snap_down [expr {$core_uy - $macro_height}] $macro_grid]

@@ -339,11 +339,15 @@ proc split_clusters {entries limit} {
                    [split_clusters [lrange $sorted $half end] $limit]]
 }
 
+# Each clock domain gets a tree of its own from the port. The layout
+# constraints time scan_en on clk, so its way to reg_clk registers is bound
+# by the crossing limit after the clk tree's latency, and a short tree of
+# their own keeps it off the long trunks of the core.
 set enable_net [port_net scan_en]
-set loads {}
+set loads [dict create]
 foreach inst $flops {
     lassign [inst_center $inst] x y
-    lappend loads [list [$inst findITerm SE] $x $y]
+    dict lappend loads [dict get $flop_domain $inst] [list [$inst findITerm SE] $x $y]
 }
 
 # Clock gates whose test enable was tied off in synthesis join the tree, so
@@ -359,48 +363,56 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ($driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]])} {
         continue
     }
+    set domain [clock_port [$inst findITerm CLK]]
+    if {$domain ni $domains} {
+        error "scan_stitch: clock gate [$inst getName] is on no known clock"
+    }
     $test_enable disconnect
     if {$net ne "NULL"} {
         remove_dead_drivers $net
     }
     lassign [inst_center $inst] x y
-    lappend loads [list $test_enable $x $y]
+    dict lappend loads $domain [list $test_enable $x $y]
     incr tied_gates
 }
 puts "clock gates: $tied_gates test enables were tied off and now take scan_en"
 
-set level 0
 set buffers 0
-while {[llength $loads] > $scan_enable_fanout} {
-    set next {}
-    set index 0
-    foreach cluster [split_clusters $loads $scan_enable_fanout] {
-        set xs [lmap entry $cluster {lindex $entry 1}]
-        set ys [lmap entry $cluster {lindex $entry 2}]
-        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-        set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$index"]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-        [$buffer findITerm Y] connect $net
-        foreach entry $cluster {
-            [lindex $entry 0] connect $net
+set levels 0
+dict for {domain domain_loads} $loads {
+    set level 0
+    while {[llength $domain_loads] > $scan_enable_fanout} {
+        set next {}
+        set index 0
+        foreach cluster [split_clusters $domain_loads $scan_enable_fanout] {
+            set xs [lmap entry $cluster {lindex $entry 1}]
+            set ys [lmap entry $cluster {lindex $entry 2}]
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${domain}_${level}_$index"]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "scan_enable_${domain}_${level}_$index"]
+            [$buffer findITerm Y] connect $net
+            foreach entry $cluster {
+                [lindex $entry 0] connect $net
+            }
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+            incr buffers
         }
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr index
-        incr buffers
+        set domain_loads $next
+        incr level
     }
-    set loads $next
-    incr level
-}
-foreach entry $loads {
-    [lindex $entry 0] connect $enable_net
+    foreach entry $domain_loads {
+        [lindex $entry 0] connect $enable_net
+    }
+    set levels [expr {max($levels, $level)}]
 }
 
 puts [format "scan chains: %d of %d to %d flops, %d lockup latches" $scan_chain_count \
           [expr {$count / $scan_chain_count}] [expr {($count + $scan_chain_count - 1) / $scan_chain_count}] $lockups]
-puts "scan enable: $buffers buffers in $level levels"
+puts "scan enable: $buffers buffers in up to $levels levels"
 
 estimate_parasitics -placement
 finish_stage 6_scan_stitch

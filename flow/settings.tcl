@@ -31,6 +31,22 @@ foreach vt {R L SL} {
 }
 set macro_libs              [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
 
+# Fast corner for hold from the clock tree on, and the typical corner for
+# the clock slew limit. The SRAM's typical view serves every corner, derated
+# by the constraints.
+foreach {corner tag} {fast FF typical TT} {
+    set ${corner}_libs {}
+    foreach vt {R L SL} {
+        set lib_dir $platform_dir/lib/NLDM
+        lappend ${corner}_libs \
+            $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+}
+
 # Fractional drive strengths are barred as on the platform. The HB delay cells
 # fall under *xp* too and stay barred until hold repair needs them.
 set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
@@ -44,6 +60,8 @@ set slvt_cells              *_ASAP7_75t_SL
 
 # OCV and the SRAM's derate come with the constraints
 set rc_script               $platform_dir/setRC.tcl
+set rcx_rules               $platform_dir/rcx_patterns.rules
+set layout_sdc              [file join [file dirname [info script]] layout.sdc]
 
 # =============================================================================
 # Floorplan
@@ -68,6 +86,10 @@ set keepout_layers          {M1 M2 M3 M4 M5}
 
 set macro_halo              2.0
 set macro_channel           12.0
+
+# Neighbouring pairs stand apart, since their M4 shapes come within the
+# spacing rule where the macros meet
+set macro_pair_gap          2.0
 set macro_grid              0.048
 
 set pin_layers_west_east    {M4 M6}
@@ -134,7 +156,46 @@ set scan_enable_fanout      32
 # =============================================================================
 
 set place_density           0.65
+set port_buffer             BUFx4_ASAP7_75t_L
 set signal_layers           M2-M7
 set route_layer_adjustment  0.25
 set clock_layers            M4-M7
 set setup_margin            0.0
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set clock_wire_layer        M5
+set clock_root_buffer       BUFx12_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew          30.0
+set clock_max_slew          60.0
+set macro_clock_pin         clk
+set sram_clock_buffer       BUFx8_ASAP7_75t_L
+
+# Hold is repaired at the fast corner with this much in hand, and setup at
+# the slow corner
+set hold_margin             5.0
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Decap first, then plain fill for the gaps it leaves, in every threshold
+# voltage, since a gap takes fill of its neighbours' implant
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# Slack kept in hand on extracted wires before the routed database is left
+# as it is; sign-off extracts again, so hold keeps a little
+set eco_setup_margin        0.0
+set eco_hold_margin         2.0

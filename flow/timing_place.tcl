@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_stage 6_scan_stitch
 
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Every input that switches reaches its logic through a buffer at its pin.
+# Synthesis left some inputs on gates (out_ready, rst_n), and buffers put in
+# by buffer_ports are the ones that later repairs keep.
+buffer_ports -inputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

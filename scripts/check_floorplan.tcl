@@ -1,5 +1,5 @@
 # =============================================================================
-# check_floorplan.tcl: placed design held to floorplan and scan targets
+# check_floorplan.tcl: layout held to floorplan and scan targets
 # =============================================================================
 
 # Targets of the specification, kept here so that the flow's settings are
@@ -91,6 +91,52 @@ proc stitched {net source} {
         set net [[$inst findITerm A] getNet]
     }
     return 0
+}
+
+# Layers and extents of the routed segments and vias of signal nets, read
+# from the DEF's NETS section: {layer xmin ymin xmax ymax} each
+proc routed_segments {path} {
+    set segments {}
+    set handle [open $path]
+    set in_nets 0
+    while {[gets $handle line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS [0-9]+ ;} $line]} {
+                set in_nets 1
+            }
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {![regexp {(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW) (M[0-9]+)(.*)$} $line -> layer rest]} {
+            continue
+        }
+        set x ""
+        set y ""
+        set xs {}
+        set ys {}
+        foreach {all px py} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $rest] {
+            if {$px ne "*"} {
+                set x $px
+            }
+            if {$py ne "*"} {
+                set y $py
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        lappend segments [list $layer [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                              [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    close $handle
+    if {!$in_nets} {
+        error "$path has no NETS section"
+    }
+    return $segments
 }
 
 proc run_checks {} {
@@ -245,6 +291,30 @@ proc run_checks {} {
     }
     report keepout_free [expr {[llength $intruders] == 0 && $wires == 0}] \
         "[llength $intruders] cells [lrange $intruders 0 2], $wires supply wires on M1-M5"
+
+    # Routed signal wires: none above the top signal layer, none on a
+    # blocked layer inside the keep-out
+    if {$stage eq "routed"} {
+        set segments [routed_segments $def_file]
+        set top_number [layer_number [lindex $::target_signal_layers end]]
+        set above {}
+        set inside 0
+        foreach segment $segments {
+            lassign $segment layer lx ly ux uy
+            if {[layer_number $layer] > $top_number} {
+                lappend above $layer
+            }
+            if {[lsearch -exact $::target_keepout_layers $layer] >= 0 &&
+                $ux > $kx1 && $lx < $kx2 && $uy > $ky1 && $ly < $ky2} {
+                incr inside
+            }
+        }
+        set used [lsort -unique [lmap segment $segments {lindex $segment 0}]]
+        report routing_layers_wires [expr {[llength $segments] > 0 && [llength $above] == 0}] \
+            "[llength $segments] signal segments on [join $used {, }], [llength $above] above\
+             [lindex $::target_signal_layers end]"
+        report keepout_wires [expr {$inside == 0}] "$inside signal segments on M1-M5 inside the keep-out"
+    }
 
     # Utilization of cells, taps and macros over the core less the keep-out
     set area 0.0
