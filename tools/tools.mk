@@ -118,5 +118,6 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_UNITS)
 
 include tools/equiv.mk
 include tools/scan_shift.mk
+include tools/power.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
