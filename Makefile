@@ -280,6 +280,64 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/11_eco.odb
 	fi; exit $$status
 
 # =============================================================================
+# Project checks, CI and sign-off
+# =============================================================================
+
+include scripts/targets/checks.mk
+
+SIGNOFF_CONFIG := signoff/fft_engine.toml
+SIGNOFF_JOBS   ?= 6
+PYTHON         ?= python3
+
+.PHONY: model-check unit-tests route-check route-check-selftest early ci signoff xcheck
+
+# Model, bank map and vectors; the bank map check must fail on a broken table
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/check_bank_map.py
+	@if $(PYTHON) model/check_bank_map.py --break > $(BUILD)/bank_map_break.log 2>&1; then \
+	  echo "bank map check passed a broken table"; exit 1; \
+	else echo "bank map check fails on a broken table, as it must"; fi
+	$(PYTHON) model/gen_cases.py --check
+
+unit-tests:
+	$(PYTHON) tests/unit/lane/run_lane_test.py
+	$(MAKE) -C tests/unit/reg_port test
+	$(PYTHON) tests/unit/core/run_core_tests.py
+
+xcheck:
+	$(MAKE) -f scripts/xcheck/Makefile xcheck
+
+# Router DRC and slack of the last stage, against signoff/pending
+route-check: $(PNR_DIR)/11_eco.odb
+	$(PYTHON) scripts/route/check_route.py $(PNR_DIR)/reports/11_eco.figures
+
+route-check-selftest:
+	@mkdir -p $(BUILD)/route
+	@printf 'drc 3\nwiring_faults 0\nsetup_wns_ps -4.0\nhold_wns_ps 1.0\n' > $(BUILD)/route/bad.figures
+	@if $(PYTHON) scripts/route/check_route.py $(BUILD)/route/bad.figures --pending /dev/null; then \
+	  echo "route check passed bad figures"; exit 1; \
+	else echo "route check fails on bad figures, as it must"; fi
+
+# Constraints and taps of the placed design
+early: $(PNR_DIR)/7_placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_placed.def --out $(BUILD)/signoff/early
+
+# The test command
+ci: model-check unit-tests xcheck
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	$(MAKE) final
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-selftest
+	$(MAKE) route-check route-check-selftest
+	$(MAKE) equiv scan-shift
+
+# Everything from a clean checkout to GDS, the sign-off command and the own checks
+signoff: ci
+	$(MAKE) target-checks target-selftests clock-report
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# =============================================================================
 # Housekeeping
 # =============================================================================
 

@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/fft_engine.v"
-def   = "build/pnr/7_placed.def"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
