@@ -68,7 +68,8 @@ both 1. Valid may rise and fall at any cycle, and ready may be 1 or 0
 whatever valid is. Data and first are looked at only in a transfer cycle.
 The engine does not wait for ``in_valid`` before it raises ``in_ready``.
 Once ``out_valid`` has risen, the engine holds ``out_valid``, ``out_first``
-and ``out_data`` unchanged until the beat is transferred.
+and ``out_data`` unchanged until the beat is transferred. ``out_data`` is 0 while
+``out_valid`` is 0.
 
 2.3 Input framing
 -----------------
@@ -166,7 +167,8 @@ configuration to the core. Any other start is refused: it sets
 START_REFUSED and changes nothing else.
 
 The core takes a start (PENDING falls) when no other batch is loading,
-waiting to load or being transformed. It then raises ``in_ready`` for its
+waiting to load, being transformed, or done with its passes and waiting
+for the output to become free. It then raises ``in_ready`` for its
 first beat. At most two batches are in the core: one being loaded or
 transformed and one being unloaded. A start can be written while a batch
 is running, so that batches follow without gaps.

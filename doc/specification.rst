@@ -40,7 +40,7 @@ Table 1 gives the main figures.
    Memory                    20 x ``fakeram_256x64`` in two sets of ten
    Batch capacity            2,560 samples (one set)
    Lanes (``LANES``)         2
-   Pipeline latency          12 cycles, bank read address to bank write
+   Pipeline latency          11 cycles, bank read address to bank write
    ========================  ==============================================
 
 2. Algorithm
@@ -261,13 +261,16 @@ and the first pass of batch n+1 waits for the last unload read of batch n.
 Each lane (``fft_lane``) completes one butterfly of any radix per cycle. It
 holds a radix-2 butterfly with its twiddle multiplier and twiddle ROM, a
 radix-3 and a radix-5 butterfly, and the rounding and saturation stage of
-every output. Its latency is 8 cycles for every radix.
+every output. Its latency is 8 cycles for every radix, counted from the
+cycle in which the inputs are presented to the cycle in which the outputs
+are valid. Outputs that a radix does not use are zero, and the overflow
+output is 1 only with a valid output.
 
 5.2 Pass pipeline
 -----------------
 
 The latency from the clock edge at which a bank captures a read address to
-the edge at which the other set's bank captures the write is 12 cycles for
+the edge at which the other set's SRAM captures the write is 11 cycles for
 every radix. Table 3 gives the stages.
 
 .. table:: Table 3. Pass pipeline
@@ -279,9 +282,9 @@ every radix. Table 3 gives the stages.
    E1     SRAM: read address
    E2     bank output register: read data
    E3     lane input register: read crossbar output (set and bank)
-   E11    lane output register (lane latency 8)
-   E12    bank input register of the write set: write crossbar output
-   E13    SRAM: write address, data and enable
+   E10    lane output register (lane latency 8, input to output register)
+   E11    bank input register of the write set: write crossbar output
+   E12    SRAM: write address, data and enable
    =====  =========================================================
 
 The write address is the read address carried down a delay line beside the
@@ -293,21 +296,25 @@ first read after the last write of this pass has reached the SRAM.
 
 The batch time runs from the first input beat accepted to the last output
 beat sent, with the input always valid and the output always ready. Table 4
-gives the estimate for the two sizes that the specification limits.
+gives the planning estimate and the bench's measurement for the two sizes
+that the specification limits.
 
 .. table:: Table 4. Batch time with two lanes
 
-   ====================  ======  =====  ====================  ======  ======  =======  =====
-   Batch                 Beats   Load   Passes                Gaps    Unload  Total    Limit
-   ====================  ======  =====  ====================  ======  ======  =======  =====
-   42 lines of 60        630     630    630+630+420+252       5 x 16  630     3,272    3,300
-   40 lines of 64        640     640    6 x 640               7 x 16  640     5,232    5,300
-   ====================  ======  =====  ====================  ======  ======  =======  =====
+   ==============  =====  =====  ===============  ======  ======  ========  ========  =====
+   Batch           Beats  Load   Passes           Gaps    Unload  Estimate  Measured  Limit
+   ==============  =====  =====  ===============  ======  ======  ========  ========  =====
+   42 lines of 60  630    630    630+630+420+252  5 x 16  630     3,272     3,250     3,300
+   40 lines of 64  640    640    6 x 640          7 x 16  640     5,232     5,200     5,300
+   ==============  =====  =====  ===============  ======  ======  ========  ========  =====
 
-A gap of about 16 cycles between phases covers the pass pipeline (13 edges
-from read address to SRAM write) and the sequencer's hand-over. The bench
-measures both figures. The sustained 60-point rate, with the unload of one
-batch overlapped by the load of the next, is about 2,640 cycles a batch.
+A gap of about 16 cycles between phases covers the pass pipeline (12 edges
+from read address to SRAM write) and the sequencer's hand-over. The next
+pass's first read comes 12 cycles after the previous pass's last read,
+which is the least that the pipeline allows. The bench measures 3,250 and
+5,200 cycles for the two batches. The sustained 60-point rate, with the
+unload of one batch overlapped by the load of the next, is 2,615 cycles a
+batch.
 
 7. Units
 ========
@@ -384,7 +391,9 @@ direction, line count, shifts and sequence number) qualified by a toggle,
 which ``sync_2ff`` brings into the core. The core captures the bus when it
 can accept a batch and returns the toggle as its acknowledgement. Each
 finished batch returns a done event the same way: a held bus (sequence
-number, overflow, framing error) qualified by a toggle. Every crossing is a
+number, overflow, framing error) qualified by a toggle. Done events come in
+start order, a batch ended by a framing error included, at least 32
+``clk`` cycles apart. Every crossing is a
 two-flop synchronizer on a toggle, and all data that crosses is held
 stable from before its toggle changes until after it has been captured.
 
@@ -437,8 +446,11 @@ every standard cell but fill and decap (scan flops, taps, tree and repair
 buffers included) plus the macros, over the core less the keep-out. The
 flow derives the size from the synthesized cell area: scan adds about 11%,
 the clock tree and repair about 15%, and the taps their own area. The
-twenty macros take 20 x 16.72 x 42.0 = 14,045 um2. The first full pass
-measures the routed area and the outline is then set from it.
+twenty macros take 20 x 16.72 x 42.0 = 14,045 um2. The first synthesis
+gave 11,021 um2 of cells, which grow to about 14,068 um2 with scan, tree
+and repair. With the keep-out's 625 um2 the core is 45,537 um2, or
+270.86 x 168.48 um, in a die of 273.02 x 170.64 um. The first routed run
+measured 62.1% utilization on this outline.
 
 11.2 Macros
 -----------
