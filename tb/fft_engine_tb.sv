@@ -190,7 +190,6 @@ module fft_engine_tb;
   longint reg_edges;
   int     core_reset_edges;
   int     reg_reset_edges;
-  int     link_reset_edges;
 
   // Case data
   logic [31:0] case_words [0:4];
@@ -1672,10 +1671,6 @@ module fft_engine_tb;
       reg_reset_edges = reg_reset_edges + 1;
     else
       reg_reset_edges = 0;
-    if (!rst_n || !reg_rst_n)
-      link_reset_edges = link_reset_edges + 1;
-    else
-      link_reset_edges = 0;
   end
 
   // ===========================================================================
@@ -1689,7 +1684,7 @@ module fft_engine_tb;
     bit    gap;
     beat_t beat;
 
-    // Power-up: nothing is judged before the first reset has acted
+    // Nothing is judged before the first reset has acted
     if (!stream_checks_on && core_reset_edges >= RESET_EDGES)
       stream_checks_on = 1'b1;
 
@@ -1832,7 +1827,6 @@ module fft_engine_tb;
     reg_edges = 0;
     core_reset_edges = 0;
     reg_reset_edges = 0;
-    link_reset_edges = 0;
     source_enable = 1'b1;
     source_gap_percent = 0;
     source_gap_max = 1;
