@@ -37,8 +37,7 @@ FORCE:
 # Layout stages
 # =============================================================================
 
-FLOW_COMMON := $(call stamp,flow/common.tcl) $(call stamp,flow/settings.tcl) \
-               $(call stamp,flow/layout.sdc)
+FLOW_COMMON := $(call stamp,flow/common.tcl) $(call stamp,flow/settings.tcl)
 
 # The flow constraints source the mode files, so each of those counts too;
 # timing first steers the layout at global placement

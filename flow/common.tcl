@@ -30,7 +30,6 @@ proc read_libraries {{corners slow}} {
 
 proc read_timing_constraints {} {
     read_sdc $::env(PNR_SDC)
-    read_sdc $::layout_sdc
 }
 
 proc read_constraints {} {

@@ -61,7 +61,6 @@ set slvt_cells              *_ASAP7_75t_SL
 # OCV and the SRAM's derate come with the constraints
 set rc_script               $platform_dir/setRC.tcl
 set rcx_rules               $platform_dir/rcx_patterns.rules
-set layout_sdc              [file join [file dirname [info script]] layout.sdc]
 
 # =============================================================================
 # Floorplan

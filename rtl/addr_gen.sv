@@ -460,11 +460,18 @@ module addr_gen
         lane_set[k]     <= line_set[C];
         lane_twiddle[k] <= line_twiddle[C];
         lane_shift[k]   <= line_shift[C];
-        for (int i = 0; i < RADIX_MAX; i++) begin
-          for (int h = 0; h < HALVES / LANES; h++) begin
-            for (int b = 0; b < BANKS; b++) begin
-              lane_read_select[k][i][h*BANKS+b] <= line_hit[C][b][i] & control_served[h];
-            end
+      end
+    end
+  end
+
+  // Read selects fall to zero between passes, so the radix-3 and radix-5
+  // inputs keep still through later radix-2 work.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < RADIX_MAX; i++) begin
+        for (int h = 0; h < HALVES / LANES; h++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            lane_read_select[k][i][h*BANKS+b] <= control_valid & line_hit[C][b][i] & control_served[h];
           end
         end
       end

@@ -83,9 +83,9 @@ proc stitched {net source} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^INV} $master]} {
+        if {[regexp {^(CK)?INV} $master]} {
             incr inversions
-        } elseif {![regexp {^(BUF|HB)} $master]} {
+        } elseif {![regexp {^((CK)?BUF|HB)} $master]} {
             return 0
         }
         set net [[$inst findITerm A] getNet]
