@@ -331,6 +331,11 @@ ci: model-check unit-tests xcheck
 	$(MAKE) route-check route-check-selftest
 	$(MAKE) equiv scan-shift
 
+# The README's layout picture, reduced from the routed design's
+.PHONY: readme-picture
+readme-picture: $(PNR_DIR)/images/final.png
+	convert $< -resize 640x -colors 64 doc/images/layout.png
+
 # Everything from a clean checkout to GDS, the sign-off command and the own checks
 signoff: ci
 	$(MAKE) target-checks target-selftests clock-report

@@ -84,6 +84,23 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.cfg_req_toggle", "u_sequencer.cfg_ack_toggle", "u_sequencer.done_toggle"]
+reason = "request, acknowledge and done toggles, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.cfg_length", "u_reg_port.cfg_inverse", "u_reg_port.cfg_lines", "u_reg_port.cfg_shift", "u_reg_port.cfg_seq"]
+to     = ["u_sequencer.front_length", "u_sequencer.front_inverse", "u_sequencer.front_lines", "u_sequencer.front_shift", "u_sequencer.front_seq"]
+reason = "request bus held while PENDING; captured on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.done_seq", "u_sequencer.done_overflow", "u_sequencer.done_frame_error"]
+to     = ["u_reg_port.busy", "u_reg_port.done_sequence", "u_reg_port.status_flags"]
+reason = "done bus held from its toggle's change to the next done event, at least 32 clk cycles; captured on the synchronized done toggle"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -93,3 +110,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 crosses from reg_clk to clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has writable bits above bit 15"
