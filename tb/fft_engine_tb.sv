@@ -16,6 +16,7 @@ module fft_engine_tb;
   localparam real STATUS_LAG_NS  = 48.0;
   localparam real REG_TIMEOUT_NS = 600.0;
   localparam int  RESET_EDGES    = 4;
+  localparam int  RESET_LATENCY  = 4;
   localparam int  MAX_SAMPLES    = 2560;
   localparam int  MAX_ERRORS     = 40;
   localparam int  SUSTAINED60    = 2640;
@@ -191,6 +192,12 @@ module fft_engine_tb;
   int     core_reset_edges;
   int     reg_reset_edges;
 
+  // Reset assertion latency
+  bit     reset_low;
+  real    reset_fall_ns;
+  int     reset_fall_edges;
+  int     reset_latency_edges;
+
   // Case data
   logic [31:0] case_words [0:4];
   logic [47:0] case_input [0:MAX_SAMPLES-1];
@@ -288,6 +295,8 @@ module fft_engine_tb;
       foreach (batches[position])
         if (!batches[position].done && !batches[position].abandoned)
           fail($sformatf("batch %0d (%s) never completed", position, batches[position].data.name));
+      if (reset_latency_edges > 0)
+        note($sformatf("handshake outputs seen high up to %0d clk edges into a reset", reset_latency_edges));
       $display("run %s: %0d batches and %0d output beats checked, %0d beats in, %0d register accesses, %0d status checks",
                test_name, batches_checked, output_transfers, input_transfers, reg_accesses, status_checks);
       if (error_count == 0) begin
@@ -1248,6 +1257,18 @@ module fft_engine_tb;
       if (!value[OVERFLOW])
         fail("OVERFLOW not set after sat60");
       clear_flags(32'd1 << OVERFLOW);
+
+      // A framing error right after a saturating batch reports no overflow
+      batch = new_batch("len60_fwd");
+      batch.break_at = 7;
+      batch.frame_error = 1'b1;
+      start_batch(batch);
+      wait_idle();
+      read_status(value);
+      if (!value[FRAME_ERROR] || value[OVERFLOW])
+        fail($sformatf("STATUS %h after a framing error that followed sat60", value));
+      clear_flags(32'd1 << FRAME_ERROR);
+      run_batch("len16_fwd");
     endtask
 
     static task test_regport();
@@ -1665,6 +1686,20 @@ module fft_engine_tb;
       core_reset_edges = 0;
   end
 
+  always @(rst_n or reg_rst_n) begin
+    if ((!rst_n || !reg_rst_n) && !reset_low) begin
+      reset_low = 1'b1;
+      reset_fall_ns = $realtime;
+      reset_fall_edges = 0;
+    end else if (rst_n && reg_rst_n) begin
+      reset_low = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    if (reset_low)
+      reset_fall_edges = reset_fall_edges + 1;
+
   always @(posedge reg_clk) begin
     reg_edges = reg_edges + 1;
     if (!reg_rst_n)
@@ -1691,6 +1726,15 @@ module fft_engine_tb;
     if (stream_checks_on) begin
       if ($isunknown(in_ready) || $isunknown(out_valid))
         Bench::fail($sformatf("stream handshake unknown: in_ready %b out_valid %b", in_ready, out_valid));
+
+      // Handshake outputs fall within four cycles of a reset
+      if (reset_low && (in_ready === 1'b1 || out_valid === 1'b1)) begin
+        if ($realtime - reset_fall_ns >= RESET_LATENCY * clk_period_ns)
+          Bench::fail($sformatf("in_ready %b out_valid %b still 1 %0.3f ns after a reset fell",
+                                in_ready, out_valid, $realtime - reset_fall_ns));
+        if (reset_fall_edges > reset_latency_edges)
+          reset_latency_edges = reset_fall_edges;
+      end
 
       // No transfer while the core is in reset
       if (core_reset_edges >= RESET_EDGES) begin
@@ -1871,6 +1915,10 @@ module fft_engine_tb;
     reg_accesses = 0;
     status_checks = 0;
     batches_checked = 0;
+    reset_low = 1'b0;
+    reset_fall_ns = 0.0;
+    reset_fall_edges = 0;
+    reset_latency_edges = 0;
 
     // Inputs at rest
     rst_n = 1'b1;
