@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival clk]
 set outside_reg [at_mean_arrival reg_clk]
 
-# A fifth of the core period outside, in every mode
+# A fifth of the launching clock's period outside, in every mode
 set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
 
 # -----------------------------------------------------------------------------
@@ -26,5 +26,6 @@ set_output_delay {*}$outside -min 0.0          [get_ports scan_out[*]]
 
 # Chain 7 starts on the register port's flops and crosses to clk once,
 # through its lockup latch, so its input is timed against reg_clk.
-set_input_delay  {*}$outside_reg -max $scan_budget [get_ports scan_in[7]]
+set reg_scan_budget [expr {0.2 * [get_property [get_clocks reg_clk] period]}]
+set_input_delay  {*}$outside_reg -max $reg_scan_budget [get_ports scan_in[7]]
 set_input_delay  {*}$outside_reg -min 0.0          [get_ports scan_in[7]]
