@@ -324,7 +324,7 @@ early: $(PNR_DIR)/7_placed.odb
 
 # The test command
 ci: model-check unit-tests xcheck
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-selftest
