@@ -294,9 +294,12 @@ PYTHON         ?= python3
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_bank_map.py
+	@mkdir -p $(BUILD)
 	@if $(PYTHON) model/check_bank_map.py --break > $(BUILD)/bank_map_break.log 2>&1; then \
-	  echo "bank map check passed a broken table"; exit 1; \
-	else echo "bank map check fails on a broken table, as it must"; fi
+	  echo "bank map check passed a broken table"; exit 1; fi
+	@grep -q "bank map check failed" $(BUILD)/bank_map_break.log \
+	  || { echo "bank map check did not run on the broken table"; cat $(BUILD)/bank_map_break.log; exit 1; }
+	@echo "bank map check fails on a broken table, as it must"
 	$(PYTHON) model/gen_cases.py --check
 
 unit-tests:
@@ -314,9 +317,11 @@ route-check: $(PNR_DIR)/11_eco.odb
 route-check-selftest:
 	@mkdir -p $(BUILD)/route
 	@printf 'drc 3\nwiring_faults 0\nsetup_wns_ps -4.0\nhold_wns_ps 1.0\n' > $(BUILD)/route/bad.figures
-	@if $(PYTHON) scripts/route/check_route.py $(BUILD)/route/bad.figures --pending /dev/null; then \
-	  echo "route check passed bad figures"; exit 1; \
-	else echo "route check fails on bad figures, as it must"; fi
+	@if $(PYTHON) scripts/route/check_route.py $(BUILD)/route/bad.figures --pending /dev/null > $(BUILD)/route/bad.log; then \
+	  echo "route check passed bad figures"; exit 1; fi
+	@grep -q "^FAIL 3 router DRC violations" $(BUILD)/route/bad.log \
+	  || { echo "route check did not judge the bad figures"; cat $(BUILD)/route/bad.log; exit 1; }
+	@echo "route check fails on bad figures, as it must"
 
 # Constraints and taps of the placed design
 early: $(PNR_DIR)/7_placed.odb
