@@ -501,6 +501,14 @@ registered and their outputs replicated for each bank row. SLVT is kept
 under 35% of the cells by synthesizing with LVT and allowing SLVT only in
 repair. Hold into the SRAM pins (about 50 ps) takes a few buffers an input.
 
+13. RTL freeze
+==============
+
+The RTL is frozen at commit 6171dc3, after the first full pass through
+routing and sign-off. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The outline of section 11
+joins the specification's limits at this freeze.
+
 Appendix A. Bank map tables
 ===========================
 

@@ -23,6 +23,7 @@ are estimates. Runs marked with a record have a page in this folder.
    r02   ba0f8ab*  ECO and GDS       +11.6      0          +5.4      56        0      62.1%   95,584      --
    r03   b217bf4   ECO and GDS       +18.7      0          +5.3      91        0      62.5%   95,365      r03
    r04   6171dc3   ECO and GDS       +8.0       0          +5.4      112       0      62.7%   96,844      r04
+   r05   e8b3eda   ECO and GDS       +1.4       0          +2.4      129       0      62.8%   97,077      r05
    ====  ========  ================  =========  =========  ========  ========  =====  ======  ==========  ===========
 
 Cells are the standard cells at global route (taps included, no fill),
