@@ -16,32 +16,32 @@ streams and the register port lands in a register.
 
 .. table:: Table 1. Ports
 
-   ==================  =====  =====  ===========  ==========================================
-   Port                Dir    Width  Clock        Function
-   ==================  =====  =====  ===========  ==========================================
-   ``clk``             in     1      --           core clock, 1.35 GHz
-   ``rst_n``           in     1      async        core reset, active low
-   ``reg_clk``         in     1      --           register-port clock, 250 MHz
-   ``reg_rst_n``       in     1      async        register-port reset, active low
-   ``in_valid``        in     1      ``clk``      input beat valid
-   ``in_ready``        out    1      ``clk``      input beat accepted when valid and ready
-   ``in_first``        in     1      ``clk``      first beat of a batch
-   ``in_data``         in     192    ``clk``      four input samples
-   ``out_valid``       out    1      ``clk``      output beat valid
-   ``out_ready``       in     1      ``clk``      output beat taken when valid and ready
-   ``out_first``       out    1      ``clk``      first beat of a batch
-   ``out_data``        out    192    ``clk``      four output samples
-   ``reg_req``         in     1      ``reg_clk``  access request
-   ``reg_we``          in     1      ``reg_clk``  1 for a write, 0 for a read
-   ``reg_addr``        in     16     ``reg_clk``  byte address
-   ``reg_wdata``       in     32     ``reg_clk``  write data
-   ``reg_ack``         out    1      ``reg_clk``  access done, one cycle
-   ``reg_rdata``       out    32     ``reg_clk``  read data, valid with ``reg_ack``
-   ``scan_en``         in     1      --           scan shift enable, 0 in functional mode
-   ``test_mode``       in     1      --           test mode, 0 in functional mode
-   ``scan_in``         in     16     --           scan chain inputs
-   ``scan_out``        out    16     --           scan chain outputs
-   ==================  =====  =====  ===========  ==========================================
+   =============  ===  =====  ===========  ========================================
+   Port           Dir  Width  Clock        Function
+   =============  ===  =====  ===========  ========================================
+   ``clk``        in   1      --           core clock, 1.35 GHz
+   ``rst_n``      in   1      async        core reset, active low
+   ``reg_clk``    in   1      --           register-port clock, 250 MHz
+   ``reg_rst_n``  in   1      async        register-port reset, active low
+   ``in_valid``   in   1      ``clk``      input beat valid
+   ``in_ready``   out  1      ``clk``      input beat accepted when valid and ready
+   ``in_first``   in   1      ``clk``      first beat of a batch
+   ``in_data``    in   192    ``clk``      four input samples
+   ``out_valid``  out  1      ``clk``      output beat valid
+   ``out_ready``  in   1      ``clk``      output beat taken when valid and ready
+   ``out_first``  out  1      ``clk``      first beat of a batch
+   ``out_data``   out  192    ``clk``      four output samples
+   ``reg_req``    in   1      ``reg_clk``  access request
+   ``reg_we``     in   1      ``reg_clk``  1 for a write, 0 for a read
+   ``reg_addr``   in   16     ``reg_clk``  byte address
+   ``reg_wdata``  in   32     ``reg_clk``  write data
+   ``reg_ack``    out  1      ``reg_clk``  access done, one cycle
+   ``reg_rdata``  out  32     ``reg_clk``  read data, valid with ``reg_ack``
+   ``scan_en``    in   1      --           scan shift enable, 0 in functional mode
+   ``test_mode``  in   1      --           test mode, 0 in functional mode
+   ``scan_in``    in   16     --           scan chain inputs
+   ``scan_out``   out  16     --           scan chain outputs
+   =============  ===  =====  ===========  ========================================
 
 2. Streams
 ==========
@@ -120,16 +120,16 @@ core reset alone leaves CONFIG and SHIFT unchanged.
 
 .. table:: Table 2. Registers
 
-   ========  ============  =====  ==========  ==================================================
-   Address   Name          Type   Reset       Contents
-   ========  ============  =====  ==========  ==================================================
-   0x0000    ID            RO     0x46465401  block identifier and version
-   0x0004    CONFIG        RW     0x00002A07  [3:0] LENGTH code, [4] INVERSE, [15:8] LINES
-   0x0008    SHIFT         RW     0x00000000  [2i+1:2i] right shift of pass i, i = 0 to 5
-   0x000C    CONTROL       WO     --          write 1 to bit 0 to start a batch; reads 0
-   0x0010    STATUS        RO/W1C 0x00000000  see Table 3
-   0x0014    DONE_COUNT    RO     0x00000000  [15:0] batches done since reset, wraps
-   ========  ============  =====  ==========  ==================================================
+   =======  ==========  ======  ==========  ============================================
+   Address  Name        Type    Reset       Contents
+   =======  ==========  ======  ==========  ============================================
+   0x0000   ID          RO      0x46465401  block identifier and version
+   0x0004   CONFIG      RW      0x00002A07  [3:0] LENGTH code, [4] INVERSE, [15:8] LINES
+   0x0008   SHIFT       RW      0x00000000  [2i+1:2i] right shift of pass i, i = 0 to 5
+   0x000C   CONTROL     WO      --          write 1 to bit 0 to start a batch; reads 0
+   0x0010   STATUS      RO/W1C  0x00000000  see Table 3
+   0x0014   DONE_COUNT  RO      0x00000000  [15:0] batches done since reset, wraps
+   =======  ==========  ======  ==========  ============================================
 
 Unused bits of CONFIG and SHIFT read 0 and ignore writes. LENGTH codes
 0 to 8 select 16, 20, 24, 30, 32, 40, 48, 60 and 64 points. The passes are
@@ -138,19 +138,19 @@ SHIFT fields of passes that a length does not have are ignored.
 
 .. table:: Table 3. STATUS
 
-   =======  ================  ======  =====================================================
-   Bits     Name              Type    Meaning
-   =======  ================  ======  =====================================================
-   0        BUSY              RO      a started batch is not yet done
-   1        PENDING           RO      the last start is not yet taken by the core
-   2        CORE_IN_RESET     RO      the core side is in reset; starts are refused
-   8        OVERFLOW          W1C     a done batch saturated a value
-   9        FRAME_ERROR       W1C     a batch was ended by an unexpected ``in_first``
-   10       ABORTED           W1C     a core reset abandoned the batches in the core
-   11       START_REFUSED     W1C     a start was refused
-   23:16    START_SEQ         RO      sequence number of the last accepted start
-   31:24    DONE_SEQ          RO      sequence number of the last done batch
-   =======  ================  ======  =====================================================
+   =====  =============  ====  ===============================================
+   Bits   Name           Type  Meaning
+   =====  =============  ====  ===============================================
+   0      BUSY           RO    a started batch is not yet done
+   1      PENDING        RO    the last start is not yet taken by the core
+   2      CORE_IN_RESET  RO    the core side is in reset; starts are refused
+   8      OVERFLOW       W1C   a done batch saturated a value
+   9      FRAME_ERROR    W1C   a batch was ended by an unexpected ``in_first``
+   10     ABORTED        W1C   a core reset abandoned the batches in the core
+   11     START_REFUSED  W1C   a start was refused
+   23:16  START_SEQ      RO    sequence number of the last accepted start
+   31:24  DONE_SEQ       RO    sequence number of the last done batch
+   =====  =============  ====  ===============================================
 
 Writing 1 to a W1C bit clears it; writing 0 leaves it. A flag that is set
 and cleared in the same cycle stays set.
@@ -240,20 +240,20 @@ Table 4 gives the outcome wherever requests can meet.
 
 .. table:: Table 4. Outcomes of colliding requests
 
-   ========================================  =====================================================
-   Case                                      Outcome
-   ========================================  =====================================================
-   start while PENDING is 1                  refused, START_REFUSED set
-   start while BUSY is 1, PENDING 0          accepted; the core takes it when it can
-   start while CORE_IN_RESET is 1            refused, START_REFUSED set
-   write to CONFIG or SHIFT during a batch   stored; used by the next start
-   W1C write as the same flag is set         the flag stays set
-   ``in_first`` while loading                framing error, section 2.3
-   ``in_first`` while waiting for a batch    ``in_ready`` is 0, so no transfer takes place
-   ``in_valid`` low, ``out_ready`` low       loading or unloading stalls; both may stall at
-                                             once, and nothing is lost or reordered
-   long batch followed by a short one        the short batch's first pass waits until the long
-                                             batch's result set is read out
-   reset during a crossing transfer          both ends are cleared; the transfer is lost and
-                                             the register side reports ABORTED (core reset)
-   ========================================  =====================================================
+   =======================================  =================================================
+   Case                                     Outcome
+   =======================================  =================================================
+   start while PENDING is 1                 refused, START_REFUSED set
+   start while BUSY is 1, PENDING 0         accepted; the core takes it when it can
+   start while CORE_IN_RESET is 1           refused, START_REFUSED set
+   write to CONFIG or SHIFT during a batch  stored; used by the next start
+   W1C write as the same flag is set        the flag stays set
+   ``in_first`` while loading               framing error, section 2.3
+   ``in_first`` while waiting for a batch   ``in_ready`` is 0, so no transfer takes place
+   ``in_valid`` low, ``out_ready`` low      loading or unloading stalls; both may stall at
+                                            once, and nothing is lost or reordered
+   long batch followed by a short one       the short batch's first pass waits until the long
+                                            batch's result set is read out
+   reset during a crossing transfer         both ends are cleared; the transfer is lost and
+                                            the register side reports ABORTED (core reset)
+   =======================================  =================================================

@@ -28,20 +28,20 @@ Table 1 gives the main figures.
 
 .. table:: Table 1. Main figures
 
-   ========================  ==============================================
-   Item                      Value
-   ========================  ==============================================
-   Core clock ``clk``        1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C
-   Register clock            ``reg_clk``, 250 MHz, asynchronous to ``clk``
-   Lengths                   16, 20, 24, 30, 32, 40, 48, 60, 64
-   Samples                   complex, Q1.23 real and imaginary
-   Constants                 Q1.17 (twiddles, radix-3 and radix-5)
-   Stream width              192 bits, four samples a beat, each way
-   Memory                    20 x ``fakeram_256x64`` in two sets of ten
-   Batch capacity            2,560 samples (one set)
-   Lanes (``LANES``)         2
-   Pipeline latency          11 cycles, bank read address to bank write
-   ========================  ==============================================
+   ==================  =============================================
+   Item                Value
+   ==================  =============================================
+   Core clock ``clk``  1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C
+   Register clock      ``reg_clk``, 250 MHz, asynchronous to ``clk``
+   Lengths             16, 20, 24, 30, 32, 40, 48, 60, 64
+   Samples             complex, Q1.23 real and imaginary
+   Constants           Q1.17 (twiddles, radix-3 and radix-5)
+   Stream width        192 bits, four samples a beat, each way
+   Memory              20 x ``fakeram_256x64`` in two sets of ten
+   Batch capacity      2,560 samples (one set)
+   Lanes (``LANES``)   2
+   Pipeline latency    11 cycles, bank read address to bank write
+   ==================  =============================================
 
 2. Algorithm
 ============
@@ -55,19 +55,19 @@ code that the register port uses.
 
 .. table:: Table 2. Lengths
 
-   ====  ======  ===  ===  ===  ===  ========  ==========
-   Code  N       P    a    Q3   Q5   Passes    Max lines
-   ====  ======  ===  ===  ===  ===  ========  ==========
-   0     16      16   4    1    1    4         160
-   1     20      4    2    1    5    3         128
-   2     24      8    3    3    1    4         106
-   3     30      2    1    3    5    3         84
-   4     32      32   5    1    1    5         80
-   5     40      8    3    1    5    4         64
-   6     48      16   4    3    1    5         52
-   7     60      4    2    3    5    4         42
-   8     64      64   6    1    1    6         40
-   ====  ======  ===  ===  ===  ===  ========  ==========
+   ====  ==  ==  =  ==  ==  ======  =========
+   Code  N   P   a  Q3  Q5  Passes  Max lines
+   ====  ==  ==  =  ==  ==  ======  =========
+   0     16  16  4  1   1   4       160
+   1     20  4   2  1   5   3       128
+   2     24  8   3  3   1   4       106
+   3     30  2   1  3   5   3       84
+   4     32  32  5  1   1   5       80
+   5     40  8   3  1   5   4       64
+   6     48  16  4  3   1   5       52
+   7     60  4   2  3   5   4       42
+   8     64  64  6  1   1   6       40
+   ====  ==  ==  =  ==  ==  ======  =========
 
 The maximum line count is the largest count whose samples fit one set
 (2,560 words) with the even lines in half 0 (1,280 words). For 30 and 48
@@ -275,17 +275,17 @@ every radix. Table 3 gives the stages.
 
 .. table:: Table 3. Pass pipeline
 
-   =====  =========================================================
-   Edge   Register that captures
-   =====  =========================================================
-   E0     bank input register: read address and enable
-   E1     SRAM: read address
-   E2     bank output register: read data
-   E3     lane input register: read crossbar output (set and bank)
-   E10    lane output register (lane latency 8, input to output register)
-   E11    bank input register of the write set: write crossbar output
-   E12    SRAM: write address, data and enable
-   =====  =========================================================
+   ====  ===============================================================
+   Edge  Register that captures
+   ====  ===============================================================
+   E0    bank input register: read address and enable
+   E1    SRAM: read address
+   E2    bank output register: read data
+   E3    lane input register: read crossbar output (set and bank)
+   E10   lane output register (lane latency 8, input to output register)
+   E11   bank input register of the write set: write crossbar output
+   E12   SRAM: write address, data and enable
+   ====  ===============================================================
 
 The write address is the read address carried down a delay line beside the
 lane. The next pass reads rows that this pass wrote, so it starts its
@@ -301,12 +301,12 @@ that the specification limits.
 
 .. table:: Table 4. Batch time with two lanes
 
-   ==============  =====  =====  ===============  ======  ======  ========  ========  =====
-   Batch           Beats  Load   Passes           Gaps    Unload  Estimate  Measured  Limit
-   ==============  =====  =====  ===============  ======  ======  ========  ========  =====
-   42 lines of 60  630    630    630+630+420+252  5 x 16  630     3,272     3,250     3,300
-   40 lines of 64  640    640    6 x 640          7 x 16  640     5,232     5,200     5,300
-   ==============  =====  =====  ===============  ======  ======  ========  ========  =====
+   ==============  =====  ====  ===============  ======  ======  ========  ========  =====
+   Batch           Beats  Load  Passes           Gaps    Unload  Estimate  Measured  Limit
+   ==============  =====  ====  ===============  ======  ======  ========  ========  =====
+   42 lines of 60  630    630   630+630+420+252  5 x 16  630     3,272     3,250     3,300
+   40 lines of 64  640    640   6 x 640          7 x 16  640     5,232     5,200     5,300
+   ==============  =====  ====  ===============  ======  ======  ========  ========  =====
 
 A gap of about 16 cycles between phases covers the pass pipeline (12 edges
 from read address to SRAM write) and the sequencer's hand-over. The next
@@ -325,23 +325,23 @@ counts of the first synthesis are given in the README.
 
 .. table:: Table 5. Units
 
-   ==================  ==========================================================  ===========
-   Module              Function                                                    Est. cells
-   ==================  ==========================================================  ===========
-   ``fft_engine``      top level: banks, lanes, crossbars, resets, clock gates     --
-   ``line_in``         input skid register, input index map, load writes           2,500
-   ``line_out``        unload reads, output index map, output FIFO and register    3,500
-   ``addr_gen``        modulo counters, bank map, rows and twiddle index of passes 3,000
-   ``xbar_rd``         set and bank select into the lane inputs, per lane          5,000
-   ``xbar_wr``         lane outputs to the banks of the lane's half, per lane      5,000
-   ``sram_bank``       ``fakeram_256x64`` with input and output registers (x20)    2,500
-   ``fft_lane``        butterflies, twiddle ROM and multiplier, rounding (x2)      2 x 22,000
-   ``sequencer``       batch and pass control, set selection, crossing end         1,500
-   ``reg_port``        register file, request/acknowledge port, crossing end       1,500
-   ``clock_gate``      test-enabled clock gate (kit cell)                          small
-   ``sync_2ff``        two-flop synchronizer                                       small
-   ``reset_sync``      reset synchronizer and reset pipeline                       small
-   ==================  ==========================================================  ===========
+   ==============  ===========================================================  ==========
+   Module          Function                                                     Est. cells
+   ==============  ===========================================================  ==========
+   ``fft_engine``  top level: banks, lanes, crossbars, resets, clock gates      --
+   ``line_in``     input skid register, input index map, load writes            2,500
+   ``line_out``    unload reads, output index map, output FIFO and register     3,500
+   ``addr_gen``    modulo counters, bank map, rows and twiddle index of passes  3,000
+   ``xbar_rd``     set and bank select into the lane inputs, per lane           5,000
+   ``xbar_wr``     lane outputs to the banks of the lane's half, per lane       5,000
+   ``sram_bank``   ``fakeram_256x64`` with input and output registers (x20)     2,500
+   ``fft_lane``    butterflies, twiddle ROM and multiplier, rounding (x2)       2 x 22,000
+   ``sequencer``   batch and pass control, set selection, crossing end          1,500
+   ``reg_port``    register file, request/acknowledge port, crossing end        1,500
+   ``clock_gate``  test-enabled clock gate (kit cell)                           small
+   ``sync_2ff``    two-flop synchronizer                                        small
+   ``reset_sync``  reset synchronizer and reset pipeline                        small
+   ==============  ===========================================================  ==========
 
 8. Clocks, resets and crossings
 ===============================
@@ -368,15 +368,15 @@ Three reset synchronizers are used.
 
 .. table:: Table 6. Reset synchronizers
 
-   ==============  ==========  ============================  ==========================================
-   Instance        Clock       Asserted by                   Resets
-   ==============  ==========  ============================  ==========================================
-   ``u_core_rst``  ``clk``     ``rst_n`` or ``reg_rst_n``    every core register and the core's ends
-                                                             of the crossings
-   ``u_reg_rst``   ``reg_clk`` ``reg_rst_n``                 the register file
-   ``u_link_rst``  ``reg_clk`` ``rst_n`` or ``reg_rst_n``    the register side of the crossings, busy,
-                                                             pending and both sequence numbers
-   ==============  ==========  ============================  ==========================================
+   ==============  ===========  ==========================  =========================================
+   Instance        Clock        Asserted by                 Resets
+   ==============  ===========  ==========================  =========================================
+   ``u_core_rst``  ``clk``      ``rst_n`` or ``reg_rst_n``  every core register and the core's ends
+                                                            of the crossings
+   ``u_reg_rst``   ``reg_clk``  ``reg_rst_n``               the register file
+   ``u_link_rst``  ``reg_clk``  ``rst_n`` or ``reg_rst_n``  the register side of the crossings, busy,
+                                                            pending and both sequence numbers
+   ==============  ===========  ==========================  =========================================
 
 A reset of either domain therefore aborts every batch in the core and
 clears both ends of every crossing, so a toggle never survives on one side
@@ -404,14 +404,14 @@ Instantiated ``clock_gate`` cells sit high in the tree. Table 7 lists them.
 
 .. table:: Table 7. Clock gates
 
-   ===========================================  ==================================================
-   Gate                                         Enabled by
-   ===========================================  ==================================================
-   each lane stage group                        the registered valid bit of the stage before
-   each lane's radix-3 and radix-5 datapath     its own registered radix valid
-   each SRAM set (macros and bank registers)    the set's registered activity
-   ``line_in``, ``line_out``, ``addr_gen``      their registered activity
-   ===========================================  ==================================================
+   =========================================  ============================================
+   Gate                                       Enabled by
+   =========================================  ============================================
+   each lane stage group                      the registered valid bit of the stage before
+   each lane's radix-3 and radix-5 datapath   its own registered radix valid
+   each SRAM set (macros and bank registers)  the set's registered activity
+   ``line_in``, ``line_out``, ``addr_gen``    their registered activity
+   =========================================  ============================================
 
 Synthesis infers finer gates beneath them. Every gate's test enable is
 ``scan_en``, and every gate opens while its domain is in reset, so that
@@ -485,16 +485,16 @@ is an estimate. Table 8 gives the budgets of the critical paths.
 
 .. table:: Table 8. Path budgets at SS
 
-   ===========================  ==========  ===============================================
-   Path                         Budget      Note
-   ===========================  ==========  ===============================================
-   SRAM read to bank register   about 430   240 ps access with derate; register in the
-                                            strip within about 45 um of the pins
-   crossbars                    one cycle   registered at both ends
-   input stream                 about 400   300 ps outside; lands in a register at the edge
-   output stream                about 330   370 ps outside; leaves a register at the edge
-   register port                2,000       each way at 4 ns; logic just inside the row
-   ===========================  ==========  ===============================================
+   ==========================  =========  ===============================================
+   Path                        Budget     Note
+   ==========================  =========  ===============================================
+   SRAM read to bank register  about 430  240 ps access with derate; register in the
+                                          strip within about 45 um of the pins
+   crossbars                   one cycle  registered at both ends
+   input stream                about 400  300 ps outside; lands in a register at the edge
+   output stream               about 330  370 ps outside; leaves a register at the edge
+   register port               2,000      each way at 4 ns; logic just inside the row
+   ==========================  =========  ===============================================
 
 The modulo counters advance every cycle, so their table lookups are
 registered and their outputs replicated for each bank row. SLVT is kept

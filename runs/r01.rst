@@ -17,20 +17,20 @@ stands. Table 1 gives the cells by unit.
 
 .. table:: Table 1. Cells by unit, first synthesis
 
-   ======================================  ======  =======  ======  =====
-   Unit                                    Copies  Cells    Flops   Gates
-   ======================================  ======  =======  ======  =====
-   ``g_lane[*].u_lane``                    2       44,395   8,022   36
-   ``u_line_out``                          1       9,022    2,457   359
-   ``u_line_in``                           1       5,669    1,385   196
-   ``u_addr_gen``                          1       5,153    1,323   187
-   ``g_set[*].g_half[*].g_bank[*].u_bank`` 20      5,060    2,140   320
-   top level (crossbar muxes)              1       1,321    0       0
-   ``u_sequencer``                         1       501      140     19
-   ``u_reg_port``                          1       476      162     14
-   reset synchronizers and unit gates      --      32       12      5
-   total                                   --      71,629   15,641  1,136
-   ======================================  ======  =======  ======  =====
+   =======================================  ======  ======  ======  =====
+   Unit                                     Copies  Cells   Flops   Gates
+   =======================================  ======  ======  ======  =====
+   ``g_lane[*].u_lane``                     2       44,395  8,022   36
+   ``u_line_out``                           1       9,022   2,457   359
+   ``u_line_in``                            1       5,669   1,385   196
+   ``u_addr_gen``                           1       5,153   1,323   187
+   ``g_set[*].g_half[*].g_bank[*].u_bank``  20      5,060   2,140   320
+   top level (crossbar muxes)               1       1,321   0       0
+   ``u_sequencer``                          1       501     140     19
+   ``u_reg_port``                           1       476     162     14
+   reset synchronizers and unit gates       --      32      12      5
+   total                                    --      71,629  15,641  1,136
+   =======================================  ======  ======  ======  =====
 
 The lanes are below their estimate (22,200 against 22,000 each) and
 ``line_out`` is well above it (9,000 against 3,500), because its output
@@ -61,15 +61,15 @@ paths was needed. The radix-5 constant products are the closest paths.
 
 .. table:: Table 2. Stages of r01
 
-   ==================  ======  =======  ===========  ==========
-   Stage               Time s  Peak MB  Utilization  WNS (ps)
-   ==================  ======  =======  ===========  ==========
-   floorplan           1.1     403      55.7%        +13.8
-   scan flop swap      0.8     390      58.5%        -0.4
-   global placement    8.8     880      59.1%        -24.6
-   scan stitching      3.2     464      59.2%        -576
-   timing placement    13.6    1,056    59.3%        +18.6
-   ==================  ======  =======  ===========  ==========
+   ================  ======  =======  ===========  ========
+   Stage             Time s  Peak MB  Utilization  WNS (ps)
+   ================  ======  =======  ===========  ========
+   floorplan         1.1     403      55.7%        +13.8
+   scan flop swap    0.8     390      58.5%        -0.4
+   global placement  8.8     880      59.1%        -24.6
+   scan stitching    3.2     464      59.2%        -576
+   timing placement  13.6    1,056    59.3%        +18.6
+   ================  ======  =======  ===========  ========
 
 The layout count at placement was 80,682 cells (taps, scan and repair
 buffers included), and the flow's peak memory 1.1 GB. A trial global route
