@@ -143,7 +143,7 @@ puts "scan flops: [llength $flops] on [join $domains {, }], [dict size $first_st
 # Chains take vertical strips of equal flop count, west to east, so that
 # chain i lies under its ports on the north edge.  Within a strip the path
 # runs south along its west half and back north along its east half.  All
-# reg_clk flops lead one chain, which then changes clock once, so that a
+# reg_clk flops start one chain, which then changes clock once, so that a
 # single scan input is timed against reg_clk.
 set count [llength $flops]
 set register_side {}

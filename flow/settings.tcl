@@ -140,7 +140,7 @@ set row_min_width           14.0
 
 set scan_chain_count        16
 
-# The reg_clk flops lead the chain under the register port, so scan_in[7]
+# The reg_clk flops start the chain under the register port, so scan_in[7]
 # alone is timed against reg_clk
 set scan_register_chain     7
 set scan_flop_pattern       DFFHQN*

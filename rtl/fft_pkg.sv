@@ -177,7 +177,7 @@ package fft_pkg;
   endfunction
 
   // -------------------------------------------------------------------------
-  // Small modulo helpers
+  // Small modulo functions
   // -------------------------------------------------------------------------
 
   function automatic logic [1:0] mod3(input logic [4:0] value);
