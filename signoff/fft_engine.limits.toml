@@ -83,3 +83,14 @@ max    = 3300
 [[goal]]
 figure = "bench_batch64_cycles"
 max    = 5300
+
+# -----------------------------------------------------------------------------
+# Outline, from the RTL freeze on
+# -----------------------------------------------------------------------------
+
+# 1.6:1 at 63% utilization: the routed design at the freeze held 28,266 um2 of
+# cells, taps and SRAMs, which at 63% of the core less the keep-out, with
+# the 1.08 um core margin, gives a die of 272.6 x 170.4 um
+[[goal]]
+figure = "die_area_um2"
+max    = 46440
