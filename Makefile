@@ -4,17 +4,10 @@
 
 BUILD       ?= build
 TOOLS_MK    ?= tools/tools.mk
-
-include $(TOOLS_MK)
-
 PNR_DIR     := $(BUILD)/pnr
 PNR_THREADS ?= 8
 STAMPS      := $(PNR_DIR)/stamps
 OPENROAD    ?= openroad
-
-.PHONY: all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
-.DELETE_ON_ERROR:
-.SECONDARY:
 
 all: pnr
 
@@ -22,7 +15,7 @@ all: pnr
 # Content stamps
 # =============================================================================
 
-# A stamp changes only when the content of its file does, so the stages below
+# A stamp changes only when the content of its file does, so the steps below
 # rerun on changed content and never on a newer date alone.
 stamp = $(STAMPS)/$(1).md5
 
@@ -32,6 +25,12 @@ $(STAMPS)/%.md5: % FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 FORCE:
+
+include $(TOOLS_MK)
+
+.PHONY: all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
 
 # =============================================================================
 # Layout stages
@@ -352,4 +351,4 @@ signoff: ci
 
 clean-pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/final.gds $(PNR_DIR)/logs \
-	       $(PNR_DIR)/reports $(PNR_DIR)/images $(STAMPS)
+	       $(PNR_DIR)/reports $(PNR_DIR)/images $(STAMPS)/$(PNR_DIR)
