@@ -87,9 +87,22 @@ SYNTH_ENV = \
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# A warning on the constraints fails the step, since gatesyn only warns where
-# a line can't be run.
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+# Synthesis reads the functional constraints and the files they source
+SYNTH_SDC_FILES ?= $(SDC_FUNC) $(addprefix $(dir $(SDC_FUNC)),$(shell sed -n 's|^source \$$sdc_dir/||p' $(SDC_FUNC)))
+
+# The settings passed to synthesis, rewritten only when they change
+SYNTH_SETTINGS  ?= $(SYNTH_DIR)/settings.txt
+
+$(SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SYNTH_ENV) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Each input counts by its content stamp, so a restored build folder is not
+# synthesized again for a fresh checkout alone. A warning on the constraints
+# fails the step, since gatesyn only warns where a line can't be run.
+$(SYNTH_NETLIST): $(foreach file,$(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl,$(call stamp,$(file))) \
+                  $(SYNTH_SETTINGS)
 	@test -n "$(strip $(RTL_FILES))" || { echo "tools.mk: no RTL files (design.json or RTL_FILES)" >&2; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_STAGES) $@
@@ -100,9 +113,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 	@grep -h -E 'FLOW-040|Elapsed \(wall|Maximum resident' $(SYNTH_LOG)
 
 # The layout reads the flow constraints, which cover both modes.
-$(SYNTH_SDC): $(SDC_FILES)
+$(SYNTH_SDC): FORCE
 	@mkdir -p $(@D)
-	printf 'source %s\n' $(abspath $(SDC_FLOW)) > $@
+	@printf 'source %s\n' $(abspath $(SDC_FLOW)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(SYNTH_UNITS): $(SYNTH_NETLIST) scripts/count_cells.py
 	python3 scripts/count_cells.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM $(SYNTH_NETLIST) > $@ \
