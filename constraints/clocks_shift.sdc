@@ -20,9 +20,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
 # Crossings
 # -----------------------------------------------------------------------------
 
-# In shift every flop loads its scan input, so the functional crossings carry
-# nothing, and the one chain crossing passes a lockup latch that holds its
-# data for half a period. The two clock trees are not balanced to each other.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# The crossings from clk into the register port carry no scan data either.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# In shift every scan flop loads its scan input, so a functional path between
+# the two clocks ends at a D pin that captures nothing, and its hold check is
+# removed. The two trees are not balanced to each other. The chain crossing
+# ends at a scan input behind the lockup latch and keeps its hold check.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks reg_clk] -to $scan_data_pins
+set_false_path -hold -from [get_clocks clk] -to $scan_data_pins
