@@ -37,8 +37,10 @@ proc net_driver {net} {
 # Clock domains
 # =============================================================================
 
-# The port behind a clock pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
+# The port behind a clock pin, then the clock gates passed on the way there
+# from the pin outward, through buffers and inverters
+proc clock_path {iterm} {
+    set gates {}
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -46,7 +48,7 @@ proc clock_port {iterm} {
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [concat [list [$bterm getName]] $gates]
             }
         }
         set driver [net_driver $net]
@@ -56,6 +58,7 @@ proc clock_port {iterm} {
         set inst [$driver getInst]
         set clock_pin [$inst findITerm CLK]
         if {[string match ICG* [[$inst getMaster] getName]] && $clock_pin ne "NULL"} {
+            lappend gates [$inst getName]
             set iterm $clock_pin
             continue
         }
@@ -66,6 +69,10 @@ proc clock_port {iterm} {
         set iterm [lindex $inputs 0]
     }
     return ""
+}
+
+proc clock_port {iterm} {
+    return [lindex [clock_path $iterm] 0]
 }
 
 # Flops in the fan-in of a data pin, through at most a few gates
@@ -100,18 +107,25 @@ proc fanin_flops {iterm} {
     return $found
 }
 
+# A flop's gate is the clock gate that drives it, and its family is the gate
+# nearest the port. Flops on the ungated clock take the port for both.
 set flops {}
 set flop_domain [dict create]
+set flop_gate [dict create]
+set flop_family [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set port [clock_port [$inst findITerm CLK]]
-    if {$port eq ""} {
+    set path [clock_path [$inst findITerm CLK]]
+    if {$path eq ""} {
         error "scan_stitch: no clock port found behind [$inst getName]"
     }
     lappend flops $inst
-    dict set flop_domain $inst $port
+    dict set flop_domain $inst [lindex $path 0]
+    set gates [lrange $path 1 end]
+    dict set flop_gate $inst [expr {[llength $gates] ? [lindex $gates 0] : [lindex $path 0]}]
+    dict set flop_family $inst [lindex $path end]
 }
 
 set domains [lsort -unique [dict values $flop_domain]]
@@ -145,6 +159,11 @@ puts "scan flops: [llength $flops] on [join $domains {, }], [dict size $first_st
 # runs south along its west half and back north along its east half.  All
 # reg_clk flops start one chain, which then changes clock once, so that a
 # single scan input is timed against reg_clk.
+#
+# Along that path the flops of one clock gate are kept together, and the
+# gates of one family likewise. A shift path between two gated branches of
+# the tree sees their skew at the fast corner and takes hold buffers, which
+# a path within one branch does not.
 set count [llength $flops]
 set register_side {}
 set core_side {}
@@ -156,18 +175,155 @@ foreach inst $flops {
         lappend core_side [list $inst $x $y]
     }
 }
-set core_side [lsort -integer -index 1 $core_side]
+
+set dbu [$block getDbUnitsPerMicron]
+set group_reach [expr {round(8.0 * $dbu)}]
+set group_span [expr {round(40.0 * $dbu)}]
+set compact_width [expr {10.0 * $dbu}]
+
+# The flops of a narrow gate sort on their mean x, so that a strip or half
+# boundary cuts at most one such gate
+set gate_xs [dict create]
+foreach entry [concat $register_side $core_side] {
+    lassign $entry inst x y
+    dict lappend gate_xs [dict get $flop_gate $inst] $x
+}
+set gate_key [dict create]
+dict for {gate xs} $gate_xs {
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    if {$high - $low <= $compact_width} {
+        dict set gate_key $gate [expr {($low + $high) / 2.0}]
+    }
+}
+
+proc sort_west_to_east {entries} {
+    set keyed {}
+    foreach entry $entries {
+        lassign $entry inst x y
+        set gate [dict get $::flop_gate $inst]
+        set key [expr {[dict exists $::gate_key $gate] ? [dict get $::gate_key $gate] : $x}]
+        lappend keyed [list $key $gate $x $entry]
+    }
+    set keyed [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
+    return [lmap item $keyed {lindex $item 3}]
+}
+
+proc mean_y {entries} {
+    set sum 0.0
+    foreach entry $entries {
+        set sum [expr {$sum + [lindex $entry 2]}]
+    }
+    return [expr {$sum / [llength $entries]}]
+}
+
+# Flops within the reach of each other, directly or through others, form
+# one cluster
+proc link_clusters {entries reach} {
+    set cells [dict create]
+    set index 0
+    foreach entry $entries {
+        lassign $entry inst x y
+        set parent($index) $index
+        set cx [expr {$x / $reach}]
+        set cy [expr {$y / $reach}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set cell [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
+                if {![dict exists $cells $cell]} {
+                    continue
+                }
+                foreach other [dict get $cells $cell] {
+                    lassign [lindex $entries $other] other_inst ox oy
+                    if {abs($ox - $x) + abs($oy - $y) > $reach} {
+                        continue
+                    }
+                    set a $index
+                    while {$parent($a) != $a} {
+                        set a $parent($a)
+                    }
+                    set b $other
+                    while {$parent($b) != $b} {
+                        set b $parent($b)
+                    }
+                    set parent($a) $b
+                }
+            }
+        }
+        dict lappend cells [list $cx $cy] $index
+        incr index
+    }
+    set clusters [dict create]
+    for {set index 0} {$index < [llength $entries]} {incr index} {
+        set root $index
+        while {$parent($root) != $root} {
+            set root $parent($root)
+        }
+        dict lappend clusters $root [lindex $entries $index]
+    }
+    return [dict values $clusters]
+}
+
+# A cluster taller than the span is cut into bands, so that the path does
+# not run the length of a strip for one family and back for the next
+proc cut_bands {entries span} {
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set low [tcl::mathfunc::min {*}$ys]
+    set bands [expr {([tcl::mathfunc::max {*}$ys] - $low) / $span + 1}]
+    if {$bands == 1} {
+        return [list $entries]
+    }
+    set height [expr {([tcl::mathfunc::max {*}$ys] - $low + 1) / double($bands)}]
+    set by_band [dict create]
+    foreach entry $entries {
+        dict lappend by_band [expr {int(([lindex $entry 2] - $low) / $height)}] $entry
+    }
+    return [dict values $by_band]
+}
+
+# One half of a strip, run south (-decreasing) or north (-increasing): the
+# clusters of each family in turn, and within a cluster one gate after
+# another, each in the direction of travel
+proc half_order {entries direction} {
+    set by_family [dict create]
+    foreach entry $entries {
+        dict lappend by_family [dict get $::flop_family [lindex $entry 0]] $entry
+    }
+    set units {}
+    dict for {family members} $by_family {
+        foreach cluster [link_clusters $members $::group_reach] {
+            foreach band [cut_bands $cluster $::group_span] {
+                lappend units [list [mean_y $band] $band]
+            }
+        }
+    }
+    set order {}
+    foreach unit [lsort $direction -real -index 0 $units] {
+        set by_gate [dict create]
+        foreach entry [lindex $unit 1] {
+            dict lappend by_gate [dict get $::flop_gate [lindex $entry 0]] $entry
+        }
+        set gates {}
+        dict for {gate members} $by_gate {
+            lappend gates [list [mean_y $members] $members]
+        }
+        foreach gate [lsort $direction -real -index 0 $gates] {
+            foreach entry [lsort $direction -integer -index 2 [lindex $gate 1]] {
+                lappend order [lindex $entry 0]
+            }
+        }
+    }
+    return $order
+}
 
 proc down_and_up {entries} {
-    if {[llength $entries] == 0} {
-        return {}
-    }
-    set by_x [lsort -integer -index 1 $entries]
-    set half [expr {([llength $by_x] + 1) / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-    set up [lsort -integer -index 2 [lrange $by_x $half end]]
-    return [lmap entry [concat $down $up] {lindex $entry 0}]
+    set sorted [sort_west_to_east $entries]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [half_order [lrange $sorted 0 $half-1] -decreasing] \
+                   [half_order [lrange $sorted $half end] -increasing]]
 }
+
+set core_side [sort_west_to_east $core_side]
 
 set chains {}
 set start 0
@@ -205,6 +361,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     lappend chains $order
 }
+
+set gate_changes 0
+set family_changes 0
+foreach order $chains {
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        incr gate_changes [expr {[dict get $flop_gate $previous] ne [dict get $flop_gate $inst]}]
+        incr family_changes [expr {[dict get $flop_family $previous] ne [dict get $flop_family $inst]}]
+    }
+}
+puts "scan order: $gate_changes changes of clock gate, $family_changes of gate family"
 
 # =============================================================================
 # Stitching
