@@ -397,12 +397,65 @@ start order, a batch ended by a framing error included, at least 32
 two-flop synchronizer on a toggle, and all data that crosses is held
 stable from before its toggle changes until after it has been captured.
 
+8.4 SRAM clock
+--------------
+
+Each SRAM is clocked ahead of the bank registers that drive its inputs. The
+macro needs 50 ps of hold at every corner, while a bank register reaches
+the pin through its clock-to-output delay and at most an inverter. Clocked
+at the registers' edge, each of the 1,160 registered SRAM inputs (address,
+the 48 data bits in use, chip enable and write enable of twenty macros)
+would need delay cells. An offset X moves that requirement onto the setup
+slack of the same short paths, and gives the SRAM read path the same time.
+Table 7 gives its bounds with the uncertainty and derates of section 12
+and the layout's 5 ps hold margin. X is measured at FF from the earliest
+bank register of each SRAM, and X\ :sub:`SS` at SS from the latest. The
+SRAM's own figures rest on its typical-only view, so every bound is an
+estimate.
+
+.. table:: Table 7. Bounds on the SRAM clock offset
+
+   ======================  =====  ======================================================  =====================
+   Check                   Bound  Derivation                                              Value
+   ======================  =====  ======================================================  =====================
+   hold at SRAM inputs     lower  50 + 8 + 5 - 30 (clock to QN at FF), no inverter        X >= 33 ps
+   hold at read registers  upper  218 x 0.9 (access at FF, derated) - 8 - 10 - 5          X <= 173 ps
+   setup at SRAM inputs    upper  740.7 - 50 - 22 - 140 (register to pin at SS)           X\ :sub:`SS` <= 528 ps
+   ======================  =====  ======================================================  =====================
+
+OCV on the clock branches below their common point costs a few ps of the
+lower bound, and repair covers what remains. The target is 40 ps at FF.
+Each SRAM's clock pin has a buffer of its own, placed as near the pin as
+the macro row's blockage allows, and fed from a trunk net of its set's
+gated tree, that is a net driving further tree buffers, driven within
+150 um of the pin. The clock tree stage times each such net at the pin and
+keeps the one whose offset comes nearest the target. From the gate's
+output only buffers are followed, so an SRAM is never clocked behind a
+finer gate than its set's, and idle power is unchanged. The stage reports
+the offset at FF and SS and the slew at each SRAM clock pin and at its
+buffer's input, and stops if an SRAM is clocked more than 20 ps after its
+registers at FF.
+
+The macro's clock, control and write pins sit at its top end. In the south
+row they face the core, and the offsets reach 25 to 43 ps there. In the
+north row they lie 40 um up the channel, and that wire takes most of the
+offset (-11 to +23 ps) and gives 87 ps of slew at SS. Turning the north row
+upside down would bring them to the core, but it moved the placement so
+that LVT and RVT repair missed setup by 53 ps in the lanes, and the SLVT
+pass then took 17% of the cells. The north-row SRAM inputs therefore keep
+some hold cells from the ordinary repair.
+
+In shift mode every set gate is open and the same tree clocks the SRAMs,
+so the hold checks at their pins are those of functional mode, and setup
+has 10 ns. The SRAMs write whatever the bank registers hold while the
+chains shift, so their contents are lost after a scan test.
+
 9. Clock gating and power
 =========================
 
-Instantiated ``clock_gate`` cells sit high in the tree. Table 7 lists them.
+Instantiated ``clock_gate`` cells sit high in the tree. Table 8 lists them.
 
-.. table:: Table 7. Clock gates
+.. table:: Table 8. Clock gates
 
    =========================================  ============================================
    Gate                                       Enabled by
@@ -481,9 +534,9 @@ their M4 supply pins, M6 straps, and M8 straps as the block's supply pins.
 The clock period is 740.7 ps with 22 ps setup and 8 ps hold uncertainty and
 5% OCV derates, at SS, 0.63 V, 100 C. The SRAM has a typical-only Liberty,
 so its delays take a further 10% derate, and every figure that rests on it
-is an estimate. Table 8 gives the budgets of the critical paths.
+is an estimate. Table 9 gives the budgets of the critical paths.
 
-.. table:: Table 8. Path budgets at SS
+.. table:: Table 9. Path budgets at SS
 
    ==========================  =========  ===============================================
    Path                        Budget     Note
@@ -499,7 +552,8 @@ is an estimate. Table 8 gives the budgets of the critical paths.
 The modulo counters advance every cycle, so their table lookups are
 registered and their outputs replicated for each bank row. SLVT is kept
 under 35% of the cells by synthesizing with LVT and allowing SLVT only in
-repair. Hold into the SRAM pins (about 50 ps) takes a few buffers an input.
+repair. Hold into the SRAM pins (50 ps) is met mostly by the clock offset
+of section 8.4, and in the north row partly by hold cells.
 
 13. RTL freeze
 ==============

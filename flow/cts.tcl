@@ -41,15 +41,6 @@ proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
-proc net_driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 # Nets that carry the same clock as the given one, through buffers only
 proc buffered_copies {net} {
     set found [list $net]
@@ -82,54 +73,112 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc is_register {inst} {
-    return [regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return ""
 }
 
-# Each SRAM gets a buffer of its own beside the leaf of its clock that
-# drives registers nearest to its clock pin, fed from that leaf's input.
-# The SRAM then sees about the edge of its bank registers, and its pin load
-# of 25 fF stays off their leaf.
+# Arrival at the registers that drive the SRAM's inputs: the earliest at
+# the fast corner, or the latest at the slow one
+proc bank_register_arrival {inst {property arrival_min_rise}} {
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && lib_pin_name != $::macro_clock_pin"]
+    set found ""
+    foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+        if {[get_property $cell ref_name] eq $::macro_master} {
+            continue
+        }
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+            set arrival [get_property $clock_pin $property]
+            if {$found eq "" || ($property eq "arrival_min_rise" && $arrival < $found) ||
+                ($property eq "arrival_max_rise" && $arrival > $found)} {
+                set found $arrival
+            }
+        }
+    }
+    if {$found eq ""} {
+        error "cts: no registers drive the inputs of $name"
+    }
+    return $found
+}
+
+# Offset of an SRAM's clock pin from its bank registers at the fast corner
+proc sram_offset {inst} {
+    set clock_pin [get_pins [$inst getName]/$::macro_clock_pin]
+    return [expr {[bank_register_arrival $inst] - [get_property $clock_pin arrival_min_rise]}]
+}
+
+# Nets that drive further buffers, the root of the gated tree included
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each SRAM is clocked ahead of its bank registers by about sram_clock_offset
+# at the fast corner, which moves the macro's 50 ps hold time onto the setup
+# slack of those short paths. A buffer of its own at the pin keeps the pin's
+# 25 fF off the tree. It is fed from a trunk net of the SRAM's gated tree,
+# driven within sram_feed_distance of the pin: each such net is tried, and
+# the one whose offset, timed at the pin, comes nearest the target is kept.
+# Only buffers are followed from the gate's output, so the SRAM is never
+# clocked behind a finer gate. Nets farther off would need repeaters: a
+# buffer driving 145 um of clock wire gave 310 ps of slew at SS.
 set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {inst net} $sram_clock {
     set pin [$inst findITerm $macro_clock_pin]
     lassign [pin_center $pin] px py
-    set best ""
-    set best_distance 0
-    foreach copy [buffered_copies $net] {
-        set registers 0
-        foreach iterm [$copy getITerms] {
-            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-                incr registers
-            }
-        }
-        set driver [net_driver_inst $copy]
-        if {$registers == 0 || $driver eq "" || ![is_buffer $driver]} {
-            continue
-        }
-        lassign [pin_center [$driver findITerm Y]] dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no buffered register leaf of [$net getName] for [$inst getName]"
-    }
-    set feed [[$best findITerm A] getNet]
     set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$index"]
     set clock_net [odb::dbNet_create $block "sram_clock_$index"]
     $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $clock_net
     $pin connect $clock_net
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
-    puts [format "  %-48s beside %-28s on %s" [$inst getName] [$best getName] [$feed getName]]
+    set input [$buffer findITerm A]
+
+    set best ""
+    set best_offset 0
+    foreach copy [buffered_copies $net] {
+        if {![drives_buffers $copy]} {
+            continue
+        }
+        set driver [net_driver_pin $copy]
+        set driver_inst [$block findInst [file dirname $driver]]
+        lassign [pin_center [$driver_inst findITerm [file tail $driver]]] dx dy
+        set distance [expr {double(abs($dx - $px) + abs($dy - $py)) / $dbu}]
+        if {$distance > $sram_feed_distance} {
+            continue
+        }
+        $input connect $copy
+        estimate_parasitics -placement
+        set offset [sram_offset $inst]
+        $input disconnect
+        if {$best eq "" || abs($offset - $sram_clock_offset) < abs($best_offset - $sram_clock_offset)} {
+            set best $copy
+            set best_offset $offset
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no trunk net of [$net getName] is driven within $sram_feed_distance um of [$inst getName]"
+    }
+    $input connect $best
+    puts [format "  %-48s on %-36s offset %5.1f ps" [$inst getName] [$best getName] $best_offset]
     incr index
 }
+estimate_parasitics -placement
 detailed_placement
 
 # =============================================================================
@@ -151,7 +200,9 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
     unset_dont_use $slvt_cells
     repair_timing -setup -setup_margin $setup_margin
 }
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 
 estimate_parasitics -placement
@@ -174,6 +225,36 @@ report_checks -path_delay max -group_path_count 5 -format full_clock -fields {sl
 report_checks -path_delay min -group_path_count 5 -format full_clock -fields {slew cap fanout} \
     > $report_dir/8_cts_hold_paths.rpt
 report_clock_skew > $report_dir/8_cts_clock_skew.rpt
+
+# SRAM clock offset from the earliest bank register at FF and the latest at
+# SS, and the slew at the SRAM's clock pin
+set offsets [open $report_dir/8_cts_sram_clock.rpt w]
+puts $offsets [format "%-48s %8s %8s %8s %8s" sram offset_ff offset_ss slew_ss feed_ss]
+set smallest_offset ""
+foreach inst [macro_instances] {
+    set clock_pin [get_pins [$inst getName]/$macro_clock_pin]
+    set offset_fast [expr {[bank_register_arrival $inst arrival_min_rise] - \
+        [get_property $clock_pin arrival_min_rise]}]
+    set offset_slow [expr {[bank_register_arrival $inst arrival_max_rise] - \
+        [get_property $clock_pin arrival_max_rise]}]
+    set slew [get_property $clock_pin slew_max]
+    set buffer [[[$inst findITerm $macro_clock_pin] getNet] getITerms]
+    set feed_slew 0.0
+    foreach iterm $buffer {
+        if {[$iterm isOutputSignal]} {
+            set feed_slew [get_property [get_pins [[$iterm getInst] getName]/A] slew_max]
+        }
+    }
+    puts $offsets [format "%-48s %8.1f %8.1f %8.1f %8.1f" [$inst getName] $offset_fast $offset_slow $slew $feed_slew]
+    if {$smallest_offset eq "" || $offset_fast < $smallest_offset} {
+        set smallest_offset $offset_fast
+    }
+}
+close $offsets
+puts "smallest SRAM clock offset at FF: [format %.1f $smallest_offset] ps"
+if {$smallest_offset < $sram_offset_floor} {
+    error "cts: an SRAM is clocked [format %.1f $smallest_offset] ps ahead of its bank registers, under $sram_offset_floor ps"
+}
 report_tns
 report_worst_slack -max
 report_worst_slack -min

@@ -35,7 +35,9 @@ if {$slack_setup < $eco_setup_margin || $slack_hold < $eco_hold_margin} {
     set before [cell_states]
 
     global_route -start_incremental
+    unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_delay_cells
     repair_timing -setup -setup_margin $eco_setup_margin
     detailed_placement
 

@@ -47,7 +47,7 @@ set tap_area [expr {[$tap_lef getWidth] * double([$tap_lef getHeight]) / ($dbu *
 
 # Taps depend on the outline, so the size is found in two rounds.  A row
 # takes one tap per two tap distances, and endcaps at both ends of each piece.
-set grown_area [expr {$cell_area * (1.0 + $growth_scan) * (1.0 + $growth_tree_repair)}]
+set grown_area [expr {$cell_area * (1.0 + $growth_routed)}]
 set tap_count 0
 for {set round 0} {$round < 2} {incr round} {
     set core_area [expr {($grown_area + $tap_count * $tap_area + $macro_area) / $util_target \
@@ -71,9 +71,7 @@ set core_uy [expr {$core_ly + $core_height}]
 
 puts "outline derivation"
 puts [format "  %-34s %10.1f um2" "synthesized cells" $cell_area]
-puts [format "  %-34s %10.1f um2" "after scan (+[expr {round(100 * $growth_scan)}]%)" \
-          [expr {$cell_area * (1.0 + $growth_scan)}]]
-puts [format "  %-34s %10.1f um2" "after tree and repair (+[expr {round(100 * $growth_tree_repair)}]%)" $grown_area]
+puts [format "  %-34s %10.1f um2" "routed (+[format %.1f [expr {100 * $growth_routed}]]%)" $grown_area]
 puts [format "  %-34s %10.1f um2 (%d cells)" "taps and endcaps" [expr {$tap_count * $tap_area}] $tap_count]
 puts [format "  %-34s %10.1f um2 (%d x %.2f x %.2f)" "macros" $macro_area [llength $macros] \
           $macro_width $macro_height]

@@ -44,7 +44,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 estimate_parasitics -global_routing
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin

@@ -24,7 +24,7 @@ set macro_area [expr {[llength $macros] * [$macro_master_lef getWidth] \
 set core_area [core_area_free]
 set sram_current [expr {[llength $macros] * $sram_power_mw * 1e-3 / $supply_volts}]
 set cell_area [expr {[placed_area] - $macro_area}]
-set cell_power_mw [expr {$cell_power_per_um2 * $cell_area * (1.0 + $growth_scan) * (1.0 + $growth_tree_repair)}]
+set cell_power_mw [expr {$cell_power_per_um2 * $cell_area * (1.0 + $growth_routed)}]
 set cell_current [expr {$cell_power_mw * 1e-3 / $supply_volts}]
 set cell_density [expr {$cell_current / ($core_area - $macro_area)}]
 set macro_density [expr {$sram_current / $macro_area}]

@@ -48,8 +48,10 @@ foreach {corner tag} {fast FF typical TT} {
 }
 
 # Fractional drive strengths are barred as on the platform. The HB delay cells
-# fall under *xp* too and stay barred until hold repair needs them.
+# fall under *xp* too, and each hold repair frees them in LVT and RVT alone,
+# so that one cell gives the delay of several buffers.
 set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+set hold_delay_cells        {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # SLVT is held back until LVT repair is done, to keep it under 35% of cells
 set slvt_cells              *_ASAP7_75t_SL
@@ -72,11 +74,12 @@ set site_width              0.054
 set die_aspect              1.6
 set core_margin             1.080
 
-# Utilization target of the routed design, and the growth that the
-# synthesized cell area takes on before routing
+# Utilization target of the routed design, and the growth of the
+# synthesized cell area to the routed standard cells (scan, tree, repair and
+# hold cells), as measured on the last routed run; the specification,
+# section 11.1, gives the derivation
 set util_target             0.63
-set growth_scan             0.11
-set growth_tree_repair      0.15
+set growth_routed           0.171
 
 set keepout_size            25.0
 set keepout_x_fraction      0.35
@@ -171,7 +174,17 @@ set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 set clock_max_skew          30.0
 set clock_max_slew          60.0
 set macro_clock_pin         clk
-set sram_clock_buffer       BUFx8_ASAP7_75t_L
+
+set sram_clock_buffer       BUFx12_ASAP7_75t_L
+
+# Each SRAM is clocked about this far ahead of its earliest bank register at
+# FF, by a buffer at its pin fed from a trunk net driven near it. The north
+# row's clock pins lie 40 um up their channels, and that wire takes most of
+# the offset there, so the stage stops only on an SRAM clocked later than
+# the floor, which hold repair can no longer mend with a few cells an input.
+set sram_clock_offset       40.0
+set sram_feed_distance      150.0
+set sram_offset_floor       -20.0
 
 # Hold is repaired at the fast corner with this much in hand, and setup at
 # the slow corner

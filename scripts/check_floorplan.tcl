@@ -8,7 +8,7 @@ set target_aspect           1.6
 set target_util             63.0
 array set util_window {
     placed                  {55.0 63.0}
-    routed                  {61.0 63.0}
+    routed                  {62.5 63.5}
 }
 set target_keepout_size     25.0
 set target_keepout_x        0.35
