@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=batch64",
@@ -70,7 +70,7 @@
       "+test=regport",
       "+test=resets",
       "+test=crossing",
-      "+test=crossing +seed=2"
+      "+test=wrap +count_wrap"
     ]
   },
   "spec": "doc/specification.rst",

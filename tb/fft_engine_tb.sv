@@ -131,6 +131,7 @@ module fft_engine_tb;
     logic [7:0] seq;
     int         junk_before;
     int         break_at;
+    bit         cut_short;
     bit         frame_error;
     bit         abandoned;
     bit         done;
@@ -147,6 +148,7 @@ module fft_engine_tb;
       seq = 8'd0;
       junk_before = 0;
       break_at = -1;
+      cut_short = 1'b0;
       frame_error = 1'b0;
       abandoned = 1'b0;
       done = 1'b0;
@@ -166,7 +168,7 @@ module fft_engine_tb;
   typedef struct packed {
     logic [191:0] data;
     logic         first;
-    logic [15:0]  batch;
+    logic [31:0]  batch;
     logic         junk;
   } beat_t;
 
@@ -844,10 +846,42 @@ module fft_engine_tb;
       end
       if (request_ns < status_settle_ns)
         return;
-      early = (done_count_base + completions_before(request_ns - STATUS_LAG_NS)) % 65536;
-      late = (done_count_base + completions_before(ack_ns)) % 65536;
-      if (int'(value[15:0]) < early || int'(value[15:0]) > late)
-        fail($sformatf("DONE_COUNT %0d, expected %0d to %0d", value[15:0], early, late));
+      early = done_count_base + completions_before(request_ns - STATUS_LAG_NS);
+      late = done_count_base + completions_before(ack_ns);
+      if (!count_in_range(value[15:0], early, late))
+        fail($sformatf("DONE_COUNT %0d, expected %0d to %0d modulo 65536", value[15:0], early, late));
+    endfunction
+
+    // DONE_COUNT holds the done events modulo 2^16
+    static function bit count_in_range(logic [15:0] value, int low, int high);
+      logic [15:0] offset;
+      offset = value - 16'(low);
+      return int'(offset) <= high - low;
+    endfunction
+
+    // Completions that every later read must already show are taken into
+    // the base values, so the model stays short over long runs.
+    static function void fold_completions();
+      int count;
+      count = completions_before($realtime - STATUS_LAG_NS);
+      if (count == 0)
+        return;
+      if (overflow_from <= count) begin
+        overflow_carry = overflow_after(count);
+        overflow_from = 0;
+      end else begin
+        overflow_from -= count;
+      end
+      if (frame_error_from <= count) begin
+        frame_error_carry = frame_error_after(count);
+        frame_error_from = 0;
+      end else begin
+        frame_error_from -= count;
+      end
+      done_seq_base = done_seq_after(count);
+      done_count_base += count;
+      completion_batch = completion_batch[count:$];
+      completion_ns = completion_ns[count:$];
     endfunction
 
     static task read_status(output logic [31:0] value);
@@ -888,7 +922,7 @@ module fft_engine_tb;
       for (int count = 0; count < batch.junk_before; count++) begin
         beat.data = random_beat(STREAM_DATA);
         beat.first = 1'b0;
-        beat.batch = 16'(batch.index);
+        beat.batch = 32'(batch.index);
         beat.junk = 1'b1;
         source_queue.push_back(beat);
       end
@@ -896,13 +930,15 @@ module fft_engine_tb;
         if (position == batch.break_at) begin
           beat.data = random_beat(STREAM_DATA);
           beat.first = 1'b1;
-          beat.batch = 16'(batch.index);
+          beat.batch = 32'(batch.index);
           beat.junk = 1'b0;
           source_queue.push_back(beat);
+          if (batch.cut_short)
+            break;
         end
         beat.data = batch.data.in_beats[position];
         beat.first = (position == 0);
-        beat.batch = 16'(batch.index);
+        beat.batch = 32'(batch.index);
         beat.junk = (batch.break_at >= 0 && position >= batch.break_at);
         if (beat.junk)
           beat.first = 1'b0;
@@ -1073,8 +1109,8 @@ module fft_engine_tb;
       end else begin
         if (!value[ABORTED])
           fail($sformatf("ABORTED not set by a core reset: %h", value));
-        if (int'(count[15:0]) < done_count_low % 65536 || int'(count[15:0]) > done_count_high % 65536)
-          fail($sformatf("DONE_COUNT %0d after a core reset, %0d to %0d expected", count[15:0],
+        if (!count_in_range(count[15:0], done_count_low, done_count_high))
+          fail($sformatf("DONE_COUNT %0d after a core reset, %0d to %0d modulo 65536 expected", count[15:0],
                          done_count_low, done_count_high));
       end
       status_resync();
@@ -1352,7 +1388,7 @@ module fft_engine_tb;
         beat_t beat;
         beat.data = random_beat(STREAM_DATA);
         beat.first = 1'b1;
-        beat.batch = 16'd0;
+        beat.batch = 32'd0;
         beat.junk = 1'b1;
         source_queue.push_back(beat);
         repeat (60)
@@ -1587,8 +1623,14 @@ module fft_engine_tb;
     endtask
 
     // A reset swept over the cycles of a start request's crossing, then of a
-    // done event's crossing
+    // done event's crossing, in steps of about half a core cycle
     static task test_crossing();
+      for (int phase = 0; phase < 2; phase++)
+        crossing_sweep(phase);
+      run_batch("len16_fwd");
+    endtask
+
+    static task crossing_sweep(input int phase);
       Batch batch;
       real  offset_ns;
       real  begin_ns;
@@ -1599,7 +1641,7 @@ module fft_engine_tb;
         core = (step % 4) != 3;
         batch = new_batch("len16_fwd");
         write_config(batch.data);
-        offset_ns = step * 0.917 + 0.458 * ((seed - 1) % 2);
+        offset_ns = step * 0.917 + 0.458 * phase;
         begin_ns = $realtime;
         if (core) begin
           // From just before the request to after the core has taken it
@@ -1631,11 +1673,122 @@ module fft_engine_tb;
         start_batch(batch);
         while (!batch.done)
           @(negedge clk);
-        #(step * 1.37 + 0.685 * ((seed - 1) % 2));
+        #(step * 1.37 + 0.685 * phase);
         pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
         after_reset(1'b1, 1'b0);
         clear_flags(32'd1 << ABORTED);
       end
+    endtask
+
+    // A batch that a second in_first ends right after its first beat
+    static function Batch broken_batch();
+      Batch batch;
+      batch = new_batch("len16_fwd");
+      batch.break_at = 1;
+      batch.cut_short = 1'b1;
+      batch.frame_error = 1'b1;
+      return batch;
+    endfunction
+
+    // Start with the request left up for the next access
+    static task start_chained(Batch batch);
+      logic [31:0] unused;
+      queue_source(batch);
+      pending_takes.push_back(batch.index);
+      if (!batch.frame_error)
+        sink_queue.push_back(batch.index);
+      batch.seq = start_seq_model + 8'd1;
+      start_seq_model = batch.seq;
+      last_start_batch = batch.index;
+      reg_access(1'b1, ADDR_CONTROL, 32'd1, unused, 1'b1);
+    endtask
+
+    // Total of done events since the register reset, and DONE_COUNT once
+    // every event has arrived
+    static task check_count_settled(input int total, input string what);
+      logic [31:0] count;
+      wait_idle();
+      reg_read(ADDR_DONE_COUNT, count);
+      if (count !== 32'(total % 65536))
+        fail($sformatf("DONE_COUNT %h %s, %0d done events modulo 65536 expected", count, what, total));
+    endtask
+
+    // START_SEQ and DONE_SEQ through 255 to 0, and DONE_COUNT through 65535
+    // to 0. Most batches end with a framing error after one beat, the
+    // quickest done event, and whole batches run around the sequence wrap.
+    static task test_wrap();
+      Batch        batch;
+      logic [31:0] value;
+      int          total;
+      bit          busy_at_zero;
+      bit          done_at_zero;
+
+      write_config(load_case("len16_fwd"));
+      busy_at_zero = 1'b0;
+      done_at_zero = 1'b0;
+      for (int number = 1; number <= 300; number++) begin
+        if (number == 253)
+          wait_idle();
+        if (number >= 253 && number <= 259) begin
+          batch = new_batch(number % 2 ? "len16_fwd" : "len16_inv");
+          wait_pending_clear();
+          start_batch(batch, 1'b1, 1'b1, 1'b0);
+          read_status(value);
+          if (value[23:16] == 8'd0 && value[BUSY])
+            busy_at_zero = 1'b1;
+        end else begin
+          if (number == 260)
+            wait_idle();
+          batch = broken_batch();
+          wait_pending_clear();
+          start_batch(batch, 1'b0);
+        end
+        if (number == 256) begin
+          while (!batch.done)
+            @(negedge reg_clk);
+          reg_idle(12);
+          read_status(value);
+          if (value[31:24] == 8'd0 && !value[BUSY])
+            done_at_zero = 1'b1;
+        end
+      end
+      if (!busy_at_zero || !done_at_zero)
+        fail($sformatf("sequence wrap not seen: BUSY with START_SEQ 0 %b, DONE_SEQ 0 %b", busy_at_zero, done_at_zero));
+      check_count_settled(300, "after 300 batches");
+
+      // DONE_COUNT to just short of its wrap, then past it. The 65,536 done
+      // events take about 1.6 ms of core time, so this part runs only with
+      // +count_wrap.
+      total = 300;
+      if ($test$plusargs("count_wrap")) begin
+        for (int stage = 0; stage < 2; stage++) begin
+          int target;
+          target = stage == 0 ? 65530 : 65536 + 6;
+          while (total < target) begin
+            start_chained(broken_batch());
+            do begin
+              reg_access(1'b0, ADDR_STATUS, 32'd0, value, 1'b1);
+              check_status(value, last_request_ns, last_ack_ns);
+            end while (value[PENDING] && error_count == 0);
+            total++;
+            if (total % 256 == 0)
+              fold_completions();
+          end
+          reg_read(ADDR_ID, value);
+          check_count_settled(total, stage == 0 ? "before its wrap" : "after its wrap");
+        end
+      end
+
+      // A core reset keeps the count, a register reset clears it
+      run_batch("len20_inv");
+      total++;
+      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      after_reset(1'b1, 1'b0);
+      clear_flags(32'd1 << ABORTED);
+      check_count_settled(total, "after a core reset");
+      run_batch("len16_inv");
+      pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+      after_reset(1'b0, 1'b1);
       run_batch("len16_fwd");
     endtask
 
@@ -1726,6 +1879,10 @@ module fft_engine_tb;
     if (stream_checks_on) begin
       if ($isunknown(in_ready) || $isunknown(out_valid))
         Bench::fail($sformatf("stream handshake unknown: in_ready %b out_valid %b", in_ready, out_valid));
+
+      // Output data reads zero while no beat is valid, through resets too
+      if (out_valid === 1'b0 && out_data !== '0)
+        Bench::fail($sformatf("out_data %h while out_valid is 0", out_data));
 
       // Handshake outputs fall within four cycles of a reset
       if (reset_low && (in_ready === 1'b1 || out_valid === 1'b1)) begin
@@ -1839,6 +1996,8 @@ module fft_engine_tb;
         Bench::fail("reg_ack unknown");
       else if (reg_ack === 1'b1 && reg_ack_edge != reg_edges)
         Bench::fail("reg_ack with no request waiting, or longer than one cycle");
+      if (reg_ack === 1'b0 && reg_rdata !== 32'd0)
+        Bench::fail($sformatf("reg_rdata %h outside an acknowledge", reg_rdata));
       if (reg_reset_edges >= RESET_EDGES && reg_ack === 1'b1)
         Bench::fail("reg_ack is 1 during a register reset");
     end
@@ -1969,7 +2128,8 @@ module fft_engine_tb;
       "saturation":   begin deadline_ns = 30000.0; Bench::test_saturation(); end
       "regport":      begin deadline_ns = 20000.0; Bench::test_regport(); end
       "resets":       begin deadline_ns = 20000.0; Bench::test_resets(); end
-      "crossing":     begin deadline_ns = 40000.0; Bench::test_crossing(); end
+      "crossing":     begin deadline_ns = 80000.0; Bench::test_crossing(); end
+      "wrap":         begin deadline_ns = 3.0e6; Bench::test_wrap(); end
       default:        Bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
