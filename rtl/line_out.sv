@@ -474,9 +474,11 @@ module line_out
     end
   end
 
-  // Data reads zero while no beat is valid.
+  // Data reads zero while no beat is valid, so a reset clears it with out_valid.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (rst) begin
+      out_data <= '0;
+    end else if (load) begin
       out_data <= next_data;
     end
   end
