@@ -424,26 +424,30 @@ estimate.
    ======================  =====  ======================================================  =====================
 
 OCV on the clock branches below their common point costs a few ps of the
-lower bound, and repair covers what remains. The target is 40 ps at FF.
-Each SRAM's clock pin has a buffer of its own, placed as near the pin as
-the macro row's blockage allows, and fed from a trunk net of its set's
-gated tree, that is a net driving further tree buffers, driven within
-150 um of the pin. The clock tree stage times each such net at the pin and
-keeps the one whose offset comes nearest the target. From the gate's
-output only buffers are followed, so an SRAM is never clocked behind a
-finer gate than its set's, and idle power is unchanged. The stage reports
-the offset at FF and SS and the slew at each SRAM clock pin and at its
-buffer's input, and stops if an SRAM is clocked more than 20 ps after its
-registers at FF.
+lower bound, and hold repair covers what the offset leaves. Each SRAM's
+clock pin has a buffer of its own, placed at the row's inner edge below or
+above the pin, and fed from a net of its set's gated tree driven within
+80 um of that point. The clock tree stage times each such net at the pin
+and keeps the one whose offset comes nearest the target of 20 ps at FF.
+From the gate's output only buffers are followed, so an SRAM is never
+clocked behind a finer gate than its set's, and idle power is unchanged.
+The stage reports the offset at FF and SS and the slew at each SRAM clock
+pin and at its buffer's input, and stops if an SRAM is clocked more than
+40 ps after its registers at FF. Repair leaves the tree's buffers and gates
+as built.
 
-The macro's clock, control and write pins sit at its top end. In the south
-row they face the core, and the offsets reach 25 to 43 ps there. In the
-north row they lie 40 um up the channel, and that wire takes most of the
-offset (-11 to +23 ps) and gives 87 ps of slew at SS. Turning the north row
-upside down would bring them to the core, but it moved the placement so
-that LVT and RVT repair missed setup by 53 ps in the lanes, and the SLVT
-pass then took 17% of the cells. The north-row SRAM inputs therefore keep
-some hold cells from the ordinary repair.
+The target is below the 33 ps of Table 7 because taps high enough in the
+tree to reach it load the trunk with long branches. With a target of 40 ps
+the south row reached 39 to 49 ps, but the registers behind the tapped nets
+fell behind, and at SS a port register stood 43 ps from the mean arrival,
+over the 37 ps that the clocking rules allow. With 20 ps the south row
+reaches 11 to 22 ps. The macro's clock, control and write pins sit at its
+top end, which in the north row lies 40 um up the channel from the core.
+That wire takes the offset there (-38 to -5 ps) and gives 87 ps of slew at
+SS, so the north row's SRAM inputs keep hold cells. Turning the north row
+upside down would bring these pins to the core, but it moved the placement
+so that LVT and RVT repair missed setup by 53 ps in the lanes, and SLVT then
+took a fifth of the cells.
 
 In shift mode every set gate is open and the same tree clocks the SRAMs,
 so the hold checks at their pins are those of functional mode, and setup
@@ -479,8 +483,11 @@ toggle.
 ========
 
 Every functional flop becomes an ASAP7 scan flop (SDFH) after the
-floorplan, and 16 chains are stitched by location after global placement,
-balanced to within one flop. The scan flop has only an inverting output, so
+floorplan, and 16 chains are stitched after global placement, balanced to
+within one flop. Each chain runs through its own strip of the core, and
+within a strip it takes the flops of one clock gate together, and the gates
+under one RTL clock gate in turn, so that few shift paths cross between
+gated branches of the tree, whose skew would call for hold cells. The scan flop has only an inverting output, so
 each chain inverts between cells. The asynchronous flops of the reset
 synchronizers are the only non-scan flops. A chain that crosses from
 ``reg_clk`` flops to ``clk`` flops does so once, through a lockup latch, and
@@ -493,17 +500,37 @@ run at 100 MHz and ``scan_en`` and ``test_mode`` are 1.
 11.1 Outline
 ------------
 
-The outline is a rectangle whose width is 1.6 times its height. It is sized
-so that the routed design fills 63% of the core, where utilization counts
-every standard cell but fill and decap (scan flops, taps, tree and repair
-buffers included) plus the macros, over the core less the keep-out. The
-flow derives the size from the synthesized cell area: scan adds about 11%,
-the clock tree and repair about 15%, and the taps their own area. The
-twenty macros take 20 x 16.72 x 42.0 = 14,045 um2. The first synthesis
-gave 11,021 um2 of cells, which grow to about 14,068 um2 with scan, tree
-and repair. With the keep-out's 625 um2 the core is 45,537 um2, or
-270.86 x 168.48 um, in a die of 273.02 x 170.64 um. The first routed run
-measured 62.1% utilization on this outline.
+The outline is a rectangle whose width is 1.6 times its height, with a
+1.08 um margin between die and core. It is sized so that the routed design
+fills 63% of the core, within half a point, where utilization counts every
+standard cell but fill and decap (scan flops, taps, tree, repair and hold
+cells included) plus the macros, over the core less the keep-out. The die
+area must not exceed 46,440 um2.
+
+The flow derives the core area from the synthesized cell area A, a growth
+factor g, the taps T and the twenty macros M = 20 x 16.72 x 42.0 =
+14,045 um2:
+
+    core = (A (1 + g) + T + M) / 0.63 + 625 um2 (the keep-out)
+
+g is the routed standard-cell area (no taps, fill or decap) over A,
+measured on the last routed run. It depends on the density and on the
+hold cells, so a run that lands outside 62.5 to 63.5% is repeated with the
+factor it measured. Table 9 gives the runs that set it.
+
+.. table:: Table 9. Growth factor by run
+
+   ====  ========  ===================  =============  ============  ==========
+   Run   g used    Die (um)             Routed util.   g measured    Die (um2)
+   ====  ========  ===================  =============  ============  ==========
+   r05   0.277     273.02 x 170.64      62.76%         0.272         46,589
+   r18   0.171     267.41 x 167.13      63.40%         0.192         44,692
+   r20   0.192     268.70 x 167.94      62.44%         0.175         45,125
+   r34   0.175     267.84 x 167.40      63.04%         0.182         44,836
+   ====  ========  ===================  =============  ============  ==========
+
+r05 used separate factors for scan (11%) and for tree and repair (15%).
+From r34 on the core is 265.68 x 165.24 um in a die of 267.84 x 167.40 um.
 
 11.2 Macros
 -----------
@@ -534,9 +561,9 @@ their M4 supply pins, M6 straps, and M8 straps as the block's supply pins.
 The clock period is 740.7 ps with 22 ps setup and 8 ps hold uncertainty and
 5% OCV derates, at SS, 0.63 V, 100 C. The SRAM has a typical-only Liberty,
 so its delays take a further 10% derate, and every figure that rests on it
-is an estimate. Table 9 gives the budgets of the critical paths.
+is an estimate. Table 10 gives the budgets of the critical paths.
 
-.. table:: Table 9. Path budgets at SS
+.. table:: Table 10. Path budgets at SS
 
    ==========================  =========  ===============================================
    Path                        Budget     Note

@@ -192,3 +192,29 @@ proc stage_figures {name {extra {}}} {
     }
     puts [format "%s, SLVT %.1f%%" $line $slvt_share]
 }
+
+# The cells of the failing setup paths go to SLVT, one path at a time from
+# the worst, instead of a repair with SLVT free, which sizes every cell
+# together and turned a fifth of them to SLVT for a 50 ps miss
+proc swap_failing_paths_to_slvt {path_count} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]} {
+                continue
+            }
+            set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$faster ne "NULL"} {
+                $inst swapMaster $faster
+                incr swapped
+            }
+        }
+    }
+    puts "SLVT: $swapped cells on failing paths swapped"
+    return $swapped
+}

@@ -112,34 +112,34 @@ proc sram_offset {inst} {
     return [expr {[bank_register_arrival $inst] - [get_property $clock_pin arrival_min_rise]}]
 }
 
-# Nets that drive further buffers, the root of the gated tree included
-proc drives_buffers {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Each SRAM is clocked ahead of its bank registers by about sram_clock_offset
 # at the fast corner, which moves the macro's 50 ps hold time onto the setup
 # slack of those short paths. A buffer of its own at the pin keeps the pin's
-# 25 fF off the tree. It is fed from a trunk net of the SRAM's gated tree,
-# driven within sram_feed_distance of the pin: each such net is tried, and
-# the one whose offset, timed at the pin, comes nearest the target is kept.
+# 25 fF off the tree. It is fed from a net of the SRAM's gated tree driven
+# within sram_feed_distance of the pin: each such net is tried, and the one
+# whose offset, timed at the pin, comes nearest the target is kept.
 # Only buffers are followed from the gate's output, so the SRAM is never
-# clocked behind a finer gate. Nets farther off would need repeaters: a
-# buffer driving 145 um of clock wire gave 310 ps of slew at SS.
+# clocked behind a finer gate. Longer branches slowed the registers behind
+# the tapped nets: at 150 um a port register fell 98 ps behind the mean.
 set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 set dbu [$block getDbUnitsPerMicron]
 dict for {inst net} $sram_clock {
     set pin [$inst findITerm $macro_clock_pin]
     lassign [pin_center $pin] px py
+
+    # The buffer stands at the row's inner edge below or above the pin, since
+    # the row and its channels take no cells
+    set macro_box [$inst getBBox]
+    set core_box [$block getCoreArea]
+    if {[$macro_box yMin] > ([$core_box yMin] + [$core_box yMax]) / 2} {
+        set py [$macro_box yMin]
+    } else {
+        set py [$macro_box yMax]
+    }
     set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$index"]
     set clock_net [odb::dbNet_create $block "sram_clock_$index"]
     $clock_net setSigType CLOCK
@@ -152,9 +152,6 @@ dict for {inst net} $sram_clock {
     set best ""
     set best_offset 0
     foreach copy [buffered_copies $net] {
-        if {![drives_buffers $copy]} {
-            continue
-        }
         set driver [net_driver_pin $copy]
         set driver_inst [$block findInst [file dirname $driver]]
         lassign [pin_center [$driver_inst findITerm [file tail $driver]]] dx dy
@@ -172,7 +169,7 @@ dict for {inst net} $sram_clock {
         }
     }
     if {$best eq ""} {
-        error "cts: no trunk net of [$net getName] is driven within $sram_feed_distance um of [$inst getName]"
+        error "cts: no clock net of [$net getName] is driven within $sram_feed_distance um of [$inst getName]"
     }
     $input connect $best
     puts [format "  %-48s on %-36s offset %5.1f ps" [$inst getName] [$best getName] $best_offset]
@@ -184,6 +181,20 @@ detailed_placement
 # =============================================================================
 # Repair behind the tree
 # =============================================================================
+
+# Repair leaves the tree as built. Left free, hold repair downsized the leaf
+# buffers above the north row's bank registers to delay them behind their
+# SRAMs, and a port register fell 52 ps behind the mean at SS.
+set tree_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] ||
+        ([string match BUF* $master] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK")} {
+        $inst setDoNotTouch 1
+        lappend tree_cells $inst
+    }
+}
+puts "tree cells kept from repair: [llength $tree_cells]"
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the tree exists
@@ -197,7 +208,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-    unset_dont_use $slvt_cells
+    swap_failing_paths_to_slvt $slvt_path_count
     repair_timing -setup -setup_margin $setup_margin
 }
 unset_dont_use $hold_delay_cells

@@ -53,8 +53,11 @@ foreach {corner tag} {fast FF typical TT} {
 set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set hold_delay_cells        {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
-# SLVT is held back until LVT repair is done, to keep it under 35% of cells
+# SLVT is held back until LVT repair is done, to keep it under 35% of cells.
+# Then only the cells of the worst failing paths take it, and LVT repair
+# runs again.
 set slvt_cells              *_ASAP7_75t_SL
+set slvt_path_count         1000
 
 # =============================================================================
 # Timing
@@ -79,7 +82,7 @@ set core_margin             1.080
 # hold cells), as measured on the last routed run; the specification,
 # section 11.1, gives the derivation
 set util_target             0.63
-set growth_routed           0.171
+set growth_routed           0.175
 
 set keepout_size            25.0
 set keepout_x_fraction      0.35
@@ -182,9 +185,9 @@ set sram_clock_buffer       BUFx12_ASAP7_75t_L
 # row's clock pins lie 40 um up their channels, and that wire takes most of
 # the offset there, so the stage stops only on an SRAM clocked later than
 # the floor, which hold repair can no longer mend with a few cells an input.
-set sram_clock_offset       40.0
-set sram_feed_distance      150.0
-set sram_offset_floor       -20.0
+set sram_clock_offset       20.0
+set sram_feed_distance      80.0
+set sram_offset_floor       -40.0
 
 # Hold is repaired at the fast corner with this much in hand, and setup at
 # the slow corner

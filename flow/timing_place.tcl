@@ -25,7 +25,7 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-    unset_dont_use $slvt_cells
+    swap_failing_paths_to_slvt $slvt_path_count
     repair_timing -setup -setup_margin $setup_margin
 }
 detailed_placement

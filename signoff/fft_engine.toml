@@ -82,7 +82,8 @@ load_ff = 10
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through the reset synchronizers"
+stages = 4
+reason = "asserted asynchronously, released through two asynchronous and two plain flops of each reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,3 +125,56 @@ reason = "lockup latch where scan chain 7 crosses from reg_clk to clk flops"
 what   = "unread_input"
 names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has writable bits above bit 15"
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+
+# Bank table entry that puts both inputs of a radix-2 butterfly on one bank
+[[fault]]
+name    = "bank_map_shared_bank"
+patch   = "tests/faults/bank_map_shared_bank.patch"
+command = "make model-check"
+says    = "share a bank"
+
+[[fault]]
+name  = "bank_map_shared_bank_bench"
+patch = "tests/faults/bank_map_shared_bank.patch"
+fails = "bench"
+
+# Exact halves rounded toward minus infinity
+[[fault]]
+patch = "tests/faults/round_ties_down.patch"
+fails = "bench"
+
+# Reset synchronizer with one asynchronous stage; the build removes the
+# second stage from the routed DEF, as synthesis of the patch would
+[[fault]]
+patch = "tests/faults/reset_sync_one_stage.patch"
+build = "python3 tests/faults/cut_reset_stage.py build/pnr/final.def"
+fails = "crossings"
+
+# Set busy flag ignored, so a short batch's first pass overwrites the unload
+# of the long batch before it
+[[fault]]
+patch = "tests/faults/set_busy_ignored.patch"
+fails = "bench"
+
+# Test enable of the address generator's clock gate tied low, in the final
+# netlist too; the scan shift runs afresh in a folder of its own, since make
+# would take an earlier log as up to date
+[[fault]]
+patch   = "tests/faults/gate_test_enable_low.patch"
+build   = "sed -i \"/u_addr_gen_gate\\.u_cell /,/;/s/\\.SE([^)]*)/.SE(1'b0)/\" build/pnr/final.v && grep -q \"SE(1'b0)\" build/pnr/final.v"
+command = "rm -rf build/faults/scan && make scan-shift -o build/pnr/final.v SCAN_DIR=build/faults/scan"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/pnr/final.v", "build/pnr/scan_chains.txt"]
+
+# Keep-out left without its routing obstruction on M1 to M5, in the placed
+# DEF too
+[[fault]]
+patch   = "tests/faults/keepout_routing_dropped.patch"
+build   = "sh tests/faults/drop_obstructions.sh build/pnr/7_placed.def"
+command = "make check-floorplan -o build/pnr/7_placed.odb"
+says    = "FAIL  keepout_routing"
+needs   = ["build/pnr/7_placed.def", "build/pnr/scan_chains.txt"]
