@@ -41,9 +41,9 @@ $(POWER_CELLS)/cells.f: $(POWER_KIT_CELLS) tools/power.mk
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@for vt in R L SL; do \
 	  for model in $(POWER_KIT_CELLS); do \
-	    copy=$(@D)/$$(basename $$model | sed "s/_RVT_/_$${vt}VT_/"); \
+	    copy=$(abspath $(@D))/$$(basename $$model | sed "s/_RVT_/_$${vt}VT_/"); \
 	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; \
-	    echo $(abspath $$copy) >> $@; \
+	    echo $$copy >> $@; \
 	  done; \
 	done
 	@grep -q 'module SDFHx1_ASAP7_75t_SL ' $(@D)/*SEQ_SLVT* \
