@@ -282,6 +282,7 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/11_eco.odb
 # =============================================================================
 
 include scripts/targets/checks.mk
+include scripts/power/reports.mk
 
 SIGNOFF_CONFIG := signoff/fft_engine.toml
 SIGNOFF_JOBS   ?= 6
@@ -342,7 +343,7 @@ readme-picture: $(PNR_DIR)/images/final.png
 
 # Everything from a clean checkout to GDS, the sign-off command and the own checks
 signoff: ci
-	$(MAKE) target-checks target-selftests clock-report
+	$(MAKE) target-checks target-selftests clock-report power-reports power-reports-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # =============================================================================
