@@ -28,7 +28,7 @@ FORCE:
 
 include $(TOOLS_MK)
 
-.PHONY: all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
+.PHONY: lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -209,6 +209,22 @@ clock-report-selftest: $(PNR_DIR)/$(CLOCK_STAGE).odb
 	       "$$(grep -h -m 1 'FAIL' $(PNR_DIR)/logs/clock_report_selftest.log)"; \
 	fi
 
+# Shift-mode timing into and out of the scan lockup latch, at FF and SS
+lockup-report: $(PNR_DIR)/11_eco.odb
+	@for corner in fast slow; do \
+	  LOCKUP_CORNER=$$corner LOCKUP_STAGE=11_eco PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+	    $(PNR_EXE) -exit scripts/lockup_report.tcl > $(PNR_DIR)/reports/lockup_$$corner.txt 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/reports/lockup_$$corner.txt; exit 1; }; \
+	  grep -E '^(lockup latch|# |Startpoint|Endpoint)|slack' $(PNR_DIR)/reports/lockup_$$corner.txt; \
+	done
+
+# Hold buffers of the final stage by class
+hold-buffers: $(PNR_DIR)/11_eco.odb
+	@HOLD_STAGE=11_eco PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR_EXE) -exit scripts/hold_buffers.tcl \
+	  > $(PNR_DIR)/reports/11_eco_hold_buffers.txt 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/reports/11_eco_hold_buffers.txt; exit 1; }
+	@sed -n '/^hold buffers of/,$$p' $(PNR_DIR)/reports/11_eco_hold_buffers.txt
+
 # =============================================================================
 # Floorplan and scan checks
 # =============================================================================
@@ -336,10 +352,15 @@ ci: model-check unit-tests xcheck
 	$(MAKE) route-check route-check-selftest
 	$(MAKE) equiv scan-shift
 
-# The README's layout picture, reduced from the routed design's
+# The README's layout picture: routed cells coloured by unit, wires hidden,
+# at full size and as the README copy
 .PHONY: readme-picture
-readme-picture: $(PNR_DIR)/images/final.png
-	convert $< -resize 640x -colors 64 doc/images/layout.png
+readme-picture: $(PNR_DIR)/final.def
+	@test -n "$(PICTURE_RUN)" || { echo "set PICTURE_RUN to the run that made $<"; exit 1; }
+	$(PYTHON) scripts/picture/layout_units.py --def $< --run $(PICTURE_RUN) \
+	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  --output doc/images/layout_units_full.png --width 1600 \
+	  --copy doc/images/layout_units.png --copy-width 800
 
 # Everything from a clean checkout to GDS, the sign-off command and the own checks
 signoff: ci

@@ -142,3 +142,127 @@ without the fix. Bench runs are named by their ``+test`` value.
        sequence numbers, sets ABORTED and refuses starts until the reset
        ends.
      - bench ``resets`` (core reset alone, and a start written during it)
+
+2. SRAM clock offset
+====================
+
+The SRAM clock offset of the specification, section 8.4, was reviewed on
+its own by a reviewer who had only the requirements, the plan and the
+specification's clocking, scan, floorplan and timing sections, and who
+looked for failing cases. Table 2 gives each finding and what was done.
+Findings that the table marks open are listed in the README.
+
+.. list-table:: Table 2. Review findings on the SRAM clock offset
+   :header-rows: 1
+   :widths: 6 9 33 33 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Disposition
+     - Covered by
+   * - S1
+     - serious
+     - A tap picked by arrival alone can lie behind a clock gate that
+       synthesis inferred, so the SRAM misses edges while that enable is
+       low, and no timing report shows it.
+     - Fixed in the rule: from the set gate's output the tap search follows
+       buffers only, so every tap carries the set gate's clock and no
+       other.
+     - clock tree stage (tap search); equivalence of the final netlist with
+       the RTL; sign-off gate-level bench runs
+   * - S2
+     - moderate
+     - The lower bound of Table 7 leaves out OCV on the uncommon clock
+       branches, so a target 2 ps above it still misses hold at FF.
+     - The offset is measured at the pin against the earliest bank register,
+       and hold repair covers any shortfall. The target was lowered to 20 ps
+       for the reason of S5, so hold cells remain on some inputs.
+     - sign-off hold at FF; hold buffer counts in the run record
+   * - S3
+     - moderate
+     - A tap chosen by the net's arrival ignores the SRAM's own buffer and
+       wire, which can take back most of the offset.
+     - Fixed: each candidate net is connected in turn and timed at the SRAM
+       pin.
+     - clock tree stage report of the offset at FF and SS
+   * - S4
+     - moderate
+     - Stages before the tree see no offset, so early hold repair would add
+       delay cells that the offset makes needless.
+     - Holds already: the flow repairs hold only from the clock tree stage
+       on, and the early sign-off run on the placed design judges
+       constraints and taps only.
+     - flow scripts (timing placement repairs setup only)
+   * - S5
+     - moderate
+     - Long taps load tree nets that also feed leaf buffers, which skews
+       their registers.
+     - Seen: with taps up to 150 um a port register stood 98 ps from the
+       mean at SS. Fixed by taps within 80 um of the row edge and a 20 ps
+       target, and by keeping the tree's cells out of repair.
+     - clock report at every corner on the routed design; sign-off clocks
+   * - S6
+     - moderate
+     - The typical-only SRAM view cannot bound the corners that Table 7
+       relies on.
+     - Open: the constraints derate the SRAM's delays by 10% at every corner
+       but not its setup and hold checks, and every bound is marked an
+       estimate.
+     - none beyond the estimate
+   * - S7
+     - moderate
+     - Later repair or the tree builder can undo the offset, which is
+       checked only at the tree stage.
+     - The SRAM pins are off the tree while it is built, and repair leaves
+       the tree's cells as built. The offset itself is not reported again on
+       the routed design.
+     - sign-off hold at FF on the routed design
+   * - S8
+     - minor
+     - The 13 ps bound assumes an inverter that synthesis does not
+       guarantee.
+     - Fixed: the row was dropped, and Table 7 designs for the inputs
+       without one.
+     - specification, Table 7
+   * - S9
+     - minor
+     - The 5 ps hold margin is missing from the read-register bound.
+     - Fixed: that bound is 173 ps.
+     - specification, Table 7
+   * - S10
+     - minor
+     - The SRAM input count is wrong, since 16 data bits of each macro are
+       tied.
+     - Fixed: 1,160 registered inputs.
+     - specification, section 8.4
+   * - S11
+     - minor
+     - A buffer at the clock pin would stand in the channel, which takes no
+       cells.
+     - Fixed: the buffer stands at the row's inner edge.
+     - clock tree stage
+   * - S12
+     - minor
+     - A set gate that closes one edge early loses the last read.
+     - Holds by the bench, which compares every output bit with the model;
+       the gate's enable is not checked on its own.
+     - bench runs, gate-level runs at sign-off
+   * - S13
+     - minor
+     - In shift the SRAMs write unknown values, which a model could reject.
+     - Holds: the simulation model accepts them, and the chains do not pass
+       through the SRAMs.
+     - scan shift simulation of the final netlist
+   * - S14
+     - minor
+     - The plan and the specification differ on the north row's
+       orientation.
+     - The north row kept MY and R0 after the trial of section 8.4, so the
+       specification and the floorplan check agree.
+     - floorplan check (macros)
+   * - S15
+     - minor
+     - The path budget note overstated what the offset meets.
+     - Fixed in the note.
+     - specification, Table 10

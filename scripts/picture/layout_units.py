@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+# =============================================================================
+# layout_units.py: writes a layout PNG with cells coloured by unit
+# =============================================================================
+
+import argparse
+import glob
+import os
+import re
+import struct
+import sys
+import zlib
+
+import klayout.db as db
+import klayout.lay as lay
+
+GENERATOR = "scripts/picture/layout_units.py"
+
+
+def fail(message):
+    print(f"layout_units: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# =============================================================================
+# Units
+# =============================================================================
+
+# Categories in legend order: key, legend text, fill colour, pattern of the
+# unescaped instance name.  The first match wins, so sub-units come before
+# their unit.  The crossbars lost their names in synthesis and are the
+# unnamed top-level cells.
+CATEGORIES = [
+    ("lane0_r2",   "lane 0 radix-2, twiddle",     0x6baed6, r"^g_lane\[0\]\.u_lane\.u_bfly_r2\."),
+    ("lane0_r3",   "lane 0 radix-3",              0x2171b5, r"^g_lane\[0\]\.u_lane\.u_bfly_r3\."),
+    ("lane0_r5",   "lane 0 radix-5",              0x08306b, r"^g_lane\[0\]\.u_lane\.u_bfly_r5\."),
+    ("lane0_rest", "lane 0 rounding, control",    0xb3d1ec, r"^g_lane\[0\]\."),
+    ("lane1_r2",   "lane 1 radix-2, twiddle",     0x74c476, r"^g_lane\[1\]\.u_lane\.u_bfly_r2\."),
+    ("lane1_r3",   "lane 1 radix-3",              0x238b45, r"^g_lane\[1\]\.u_lane\.u_bfly_r3\."),
+    ("lane1_r5",   "lane 1 radix-5",              0x00441b, r"^g_lane\[1\]\.u_lane\.u_bfly_r5\."),
+    ("lane1_rest", "lane 1 rounding, control",    0xbfe5b8, r"^g_lane\[1\]\."),
+    ("crossbar",   "crossbars, top-level logic",  0xff00ff, r"^_\d+_$"),
+    ("set0",       "bank registers, set 0",       0xffd21f, r"^g_set\[0\]\."),
+    ("set1",       "bank registers, set 1",       0xa6761d, r"^g_set\[1\]\."),
+    ("line_in",    "line input",                  0xfd8d3c, r"^u_line_in(_gate)?\."),
+    ("line_out",   "line output",                 0xd62728, r"^u_line_out(_gate)?\."),
+    ("addr_gen",   "address generator",           0x8c56c8, r"^u_addr_gen(_gate)?\."),
+    ("sequencer",  "sequencer",                   0x17becf, r"^u_sequencer\."),
+    ("reg_port",   "register port",               0xe377c2, r"^u_reg_port\."),
+    ("resets",     "reset synchronizers (boxed)", 0x000000, r"^u_(core|reg|link)_rst\."),
+    ("clock",      "clock tree buffers",          0x303030, r"^(clkbuf_|clkload|sram_clock_buffer_)"),
+    ("hold",       "hold buffers",                0xb4b4b4, r"^hold\d"),
+    ("repair",     "repair, port, scan buffers",  0x7a7a7a,
+     r"^(rebuffer|remap|input|output|load_slew|split|wire|max_length|scan_enable_buffer|scan_lockup)"),
+    ("other",      "other cells",                 0xff8080, r"."),
+]
+FILL_COLOUR = 0xe9e9e9
+FILL_NAME = re.compile(r"^(FILLER_|TAP_|PHY_)")
+FILL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SRAM_FILL = 0xdfe6f0
+SRAM_FRAME = 0x1f2a44
+KEEPOUT_COLOUR = 0xd00000
+HALO_COLOUR = 0x303030
+
+ESCAPE = re.compile(r"\\(.)")
+BANK_NAME = re.compile(r"g_set\[(\d+)\]\.g_half\[(\d+)\]\.g_bank\[(\d+)\]")
+
+
+# =============================================================================
+# LEF and DEF
+# =============================================================================
+
+def read_lef_sizes(paths):
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro = words[1]
+                elif macro and words[0] == "SIZE" and len(words) >= 4:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "CLASS" and len(words) > 1 and words[1] == "BLOCK":
+                    blocks.add(macro)
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, blocks
+
+
+def def_statements(path):
+    """Statements of a DEF up to its nets, each a list of words."""
+    words = []
+    with open(path) as source:
+        for line in source:
+            if line.startswith(("SPECIALNETS", "NETS")):
+                return
+
+            # A section's END line has no semicolon
+            if line.startswith("END ") and not words:
+                yield line.split()
+                continue
+            for word in line.split():
+                words.append(word)
+                if word == ";":
+                    yield words
+                    words = []
+
+
+def read_def(path):
+    design = {"components": [], "placement_blockages": [], "layer_blockages": []}
+    section = None
+    for words in def_statements(path):
+        head = words[0]
+        if section is None:
+            if head == "UNITS":
+                design["dbu"] = int(words[3])
+            elif head == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif head == "DESIGN":
+                design["name"] = words[1]
+            elif head in ("COMPONENTS", "BLOCKAGES"):
+                section = head
+            continue
+        if head == "END":
+            section = None
+            continue
+        if head != "-":
+            fail(f"unparsed statement in {section}: {' '.join(words[:8])}")
+        if section == "COMPONENTS":
+            name, master = ESCAPE.sub(r"\1", words[1]), words[2]
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER"):
+                    x, y, orient = int(words[index + 2]), int(words[index + 3]), words[index + 5]
+                    design["components"].append((name, master, x, y, orient))
+                    break
+            else:
+                fail(f"component {name} is not placed")
+        else:
+            rect = [int(word) for word in words if re.fullmatch(r"-?\d+", word)][-4:]
+            box = (min(rect[0], rect[2]), min(rect[1], rect[3]), max(rect[0], rect[2]), max(rect[1], rect[3]))
+            if words[1] == "PLACEMENT":
+                design["placement_blockages"].append(box)
+            elif words[1] == "LAYER":
+                design["layer_blockages"].append((words[2], box))
+    for key in ("dbu", "die", "name"):
+        if key not in design:
+            fail(f"{path} has no {key.upper()}")
+    if not design["components"]:
+        fail(f"{path} has no placed components")
+    return design
+
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+def classify(design, sizes, blocks):
+    patterns = [(key, re.compile(pattern)) for key, _, _, pattern in CATEGORIES]
+    boxes = {key: [] for key, _, _, _ in CATEGORIES}
+    boxes["fill"] = []
+    srams = []
+    unknown = sorted({master for _, master, _, _, _ in design["components"] if master not in sizes})
+    if unknown:
+        fail(f"no LEF size for {len(unknown)} masters, first {unknown[:5]}")
+    scale = design["dbu"] / 1000.0
+    for name, master, x, y, orient in design["components"]:
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.Box(round(x / scale), round(y / scale),
+                     round(x / scale + width * 1000), round(y / scale + height * 1000))
+        if master in blocks:
+            srams.append((name, box))
+        elif FILL_NAME.match(name) or FILL_MASTER.match(master):
+            boxes["fill"].append(box)
+        else:
+            key = next(key for key, pattern in patterns if pattern.search(name))
+            boxes[key].append(box)
+            if key == "other" and len(boxes[key]) <= 5:
+                print(f"layout_units: unclassified cell {name} ({master})", file=sys.stderr)
+    return boxes, srams
+
+
+def text(shapes, string, x, y, size, halign=db.Text.HAlignLeft, valign=db.Text.VAlignCenter):
+    label = db.Text(string, db.Trans(db.Point(round(x), round(y))), round(size), 2)
+    label.halign = halign
+    label.valign = valign
+    shapes.insert(label)
+
+
+def render(design, boxes, srams, run, width, output):
+    to_nm = 1000.0 / design["dbu"]
+    die = db.Box(*(round(value * to_nm) for value in design["die"]))
+
+    # Text keeps a readable height in pixels, so the legend takes a larger
+    # share of a small picture, which also leaves out the cell counts
+    margin_px = max(8, width // 100)
+    nm_per_px = die.width() / (width - 2 * margin_px)
+    text_size = max(13.0, width / 100.0) * nm_per_px
+    char_width = 0.78 * text_size
+    margin = margin_px * nm_per_px
+    with_counts = width >= 1200
+
+    keepout_layers = {}
+    for layer, box in design["layer_blockages"]:
+        keepout_layers.setdefault(box, []).append(layer)
+    keepouts = [box for box in design["placement_blockages"] if box in keepout_layers]
+    row_blockages = [box for box in design["placement_blockages"] if box not in keepout_layers]
+    if not keepouts:
+        fail("no placement blockage matches a routing blockage, so the keep-out is not found")
+    blocked = sorted(keepout_layers[keepouts[0]], key=lambda name: int(re.sub(r"\D", "", name) or 0))
+
+    # Legend rows: label, count, fill, frame, pattern, frame width, line style
+    legend = [(label, len(boxes[key]), colour, colour, 0, 1, -1)
+              for key, label, colour, _ in CATEGORIES if boxes[key]]
+    legend += [
+        ("fill, decap, taps", len(boxes["fill"]), FILL_COLOUR, FILL_COLOUR, 0, 1, -1),
+        ("SRAM (S set, B bank)", len(srams), SRAM_FILL, SRAM_FRAME, 0, 2, -1),
+        (f"keep-out, {blocked[0]}-{blocked[-1]} blocked", len(keepouts), KEEPOUT_COLOUR, KEEPOUT_COLOUR, 9, 2, -1),
+        ("SRAM row blockage", len(row_blockages), HALO_COLOUR, HALO_COLOUR, 1, 2, 2),
+    ]
+    swatch = 1.6 * text_size
+    count_width = 8 * char_width if with_counts else 0
+    column_width = swatch + 0.6 * text_size + max(len(row[0]) for row in legend) * char_width \
+        + count_width + 1.5 * text_size
+    columns = max(1, int(die.width() // column_width))
+    rows = -(-len(legend) // columns)
+    column_width = die.width() / columns
+    row_pitch = 1.55 * text_size
+
+    title_height = 2.2 * text_size
+    legend_height = (rows + 0.9) * row_pitch
+    view_box = db.DBox((die.left - margin) / 1000, (die.bottom - margin - legend_height) / 1000,
+                       (die.right + margin) / 1000, (die.top + margin + title_height) / 1000)
+    height = round(view_box.height() * 1000 / nm_per_px)
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(design["name"])
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("apply-text-trans", "true")
+    view.set_config("markers-visible", "false")
+    view.clear_layers()
+
+    # Layers later in the list are drawn over earlier ones
+    layer_count = 0
+
+    def new_layer(fill, frame, pattern=0, line_width=1, line_style=-1):
+        nonlocal layer_count
+        layer_count += 1
+        node = lay.LayerPropertiesNode()
+        node.source = f"{layer_count}/0"
+        node.fill_color = fill
+        node.frame_color = frame
+        node.text_color = frame
+        node.dither_pattern = pattern
+        node.width = line_width
+        node.line_style = line_style
+        view.insert_layer(view.end_layers(), node)
+        return top.shapes(layout.layer(layer_count, 0))
+
+    # Cells over the pale fill
+    fill_shapes = new_layer(FILL_COLOUR, FILL_COLOUR)
+    for box in boxes["fill"]:
+        fill_shapes.insert(box)
+    for key, _, colour, _ in CATEGORIES:
+        shapes = new_layer(colour, colour)
+        for box in boxes[key]:
+            shapes.insert(box)
+
+    # Outlines
+    swatches = []
+    for _, _, fill, frame, pattern, line_width, line_style in legend[-3:]:
+        swatches.append(new_layer(fill, frame, pattern, line_width, line_style))
+    sram_shapes, keepout_shapes, row_shapes = swatches
+    for box in row_blockages:
+        row_shapes.insert(db.Box(*(round(value * to_nm) for value in box)))
+    for box in keepouts:
+        keepout_shapes.insert(db.Box(*(round(value * to_nm) for value in box)))
+    for _, box in srams:
+        sram_shapes.insert(box)
+    new_layer(0xffffff, 0x000000, 1, 2).insert(die)
+
+    # Reset synchronizers are a few cells each, so each gets a box
+    reset_shapes = new_layer(0x000000, 0x000000, 1, 2)
+    for box in boxes["resets"]:
+        reset_shapes.insert(box.enlarged(round(0.4 * text_size)))
+
+    text_shapes = new_layer(0x000000, 0x000000)
+
+    # SRAM names, sized to fit the narrowest macro
+    sram_text = min(text_size, 0.8 * min(box.width() for _, box in srams) / (5 * 0.78))
+    for name, box in srams:
+        match = BANK_NAME.search(name)
+        if match:
+            text(text_shapes, f"S{match.group(1)} B{match.group(3)}", box.center().x, box.center().y,
+                 sram_text, db.Text.HAlignCenter)
+
+    # Title
+    title = f"{design['name']}, run {run}: routed cells coloured by unit, wires hidden"
+    text(text_shapes, title, die.left, die.top + margin + 0.9 * text_size, 1.1 * text_size)
+
+    # Legend
+    legend_shapes = {}
+    for index, (label, count, fill, frame, pattern, line_width, line_style) in enumerate(legend):
+        column, row = divmod(index, rows)
+        x = die.left + column * column_width
+        y = die.bottom - margin - (row + 0.8) * row_pitch
+        key = (fill, frame, pattern, line_width, line_style)
+        if key not in legend_shapes:
+            legend_shapes[key] = new_layer(*key)
+        legend_shapes[key].insert(db.Box(round(x), round(y - 0.45 * text_size),
+                                         round(x + swatch), round(y + 0.45 * text_size)))
+        text(text_shapes, label, x + swatch + 0.6 * text_size, y, text_size)
+        if with_counts:
+            text(text_shapes, f"{count:,}", x + column_width - 1.5 * text_size, y, text_size,
+                 db.Text.HAlignRight)
+
+    view.max_hier()
+    view.set_config("text-font", "2")
+    view.save_image_with_options(output, width, height, 2, 3, 0, view_box, False)
+    return width, height
+
+
+# =============================================================================
+# PNG text
+# =============================================================================
+
+def tag_png(path, entries):
+    data = open(path, "rb").read()
+    if data[:8] != b"\x89PNG\r\n\x1a\n":
+        fail(f"{path} is not a PNG")
+    chunks = []
+    position = 8
+    while position < len(data):
+        length, kind = struct.unpack(">I4s", data[position:position + 8])
+        chunks.append((kind, data[position:position + 12 + length]))
+        position += 12 + length
+    out = [data[:8], chunks[0][1]]
+    for key, value in entries:
+        body = key.encode("latin-1") + b"\0" + value.encode("latin-1")
+        out.append(struct.pack(">I", len(body)) + b"tEXt" + body
+                   + struct.pack(">I", zlib.crc32(b"tEXt" + body) & 0xffffffff))
+
+    # The view's own text chunks give its first window, not the picture's
+    for kind, raw in chunks[1:]:
+        if kind != b"tEXt":
+            out.append(raw)
+    open(path, "wb").write(b"".join(out))
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF file with cell sizes; every *.lef of the ASAP7 platform when none is given")
+    parser.add_argument("--run", required=True, help="run name printed in the title")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--copy", help="reduced copy for the README")
+    parser.add_argument("--copy-width", type=int, default=800)
+    arguments = parser.parse_args()
+
+    lefs = arguments.lef
+    if not lefs:
+        flow_home = os.environ.get("FLOW_HOME")
+        if not flow_home:
+            fail("FLOW_HOME is not set and no --lef was given")
+        lefs = sorted(glob.glob(os.path.join(flow_home, "platforms", "asap7", "lef", "*.lef")))
+    if not lefs:
+        fail("no LEF files found")
+    for path in [arguments.def_file] + lefs:
+        if not os.path.isfile(path):
+            fail(f"cannot read {path}")
+
+    sizes, blocks = read_lef_sizes(lefs)
+    design = read_def(arguments.def_file)
+    boxes, srams = classify(design, sizes, blocks)
+    if not srams:
+        fail("no SRAM macros (LEF CLASS BLOCK) in the design")
+
+    print(f"{design['name']}: {len(design['components'])} components, {len(srams)} SRAMs")
+    for key, label, _, _ in CATEGORIES:
+        print(f"  {label:42s} {len(boxes[key]):7d}")
+    print(f"  {'fill, decap, taps and endcaps':42s} {len(boxes['fill']):7d}")
+
+    targets = [(arguments.output, arguments.width)]
+    if arguments.copy:
+        targets.append((arguments.copy, arguments.copy_width))
+    for output, width in targets:
+        os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
+        size = render(design, boxes, srams, arguments.run, width, output)
+        tag_png(output, [
+            ("Software", GENERATOR),
+            ("Title", f"{design['name']} routed layout by unit, run {arguments.run}"),
+            ("Source", os.path.basename(arguments.def_file)),
+        ])
+        print(f"wrote {output} ({size[0]} x {size[1]})")
+
+
+if __name__ == "__main__":
+    main()
