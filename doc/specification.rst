@@ -524,13 +524,13 @@ factor it measured. Table 9 gives the runs that set it.
    Run   g used    Die (um)             Routed util.   g measured    Die (um2)
    ====  ========  ===================  =============  ============  ==========
    r05   0.277     273.02 x 170.64      62.76%         0.272         46,589
-   r18   0.171     267.41 x 167.13      63.40%         0.192         44,692
-   r20   0.192     268.70 x 167.94      62.44%         0.175         45,125
-   r34   0.175     267.84 x 167.40      63.04%         0.182         44,836
+   r20   0.171     267.41 x 167.13      63.40%         0.192         44,692
+   r22   0.192     268.70 x 167.94      62.44%         0.175         45,125
+   r36   0.175     267.84 x 167.40      63.04%         0.182         44,836
    ====  ========  ===================  =============  ============  ==========
 
 r05 used separate factors for scan (11%) and for tree and repair (15%).
-From r34 on the core is 265.68 x 165.24 um in a die of 267.84 x 167.40 um.
+From r36 on the core is 265.68 x 165.24 um in a die of 267.84 x 167.40 um.
 
 11.2 Macros
 -----------
