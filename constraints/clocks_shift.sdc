@@ -21,9 +21,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
 # -----------------------------------------------------------------------------
 
 # In shift every scan flop loads its scan input, so a functional path between
-# the two clocks ends at a D pin that captures nothing, and its hold check is
-# removed. The two trees are not balanced to each other. The chain crossing
-# ends at a scan input behind the lockup latch and keeps its hold check.
-set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
-set_false_path -hold -from [get_clocks reg_clk] -to $scan_data_pins
-set_false_path -hold -from [get_clocks clk] -to $scan_data_pins
+# the two clocks captures nothing, and its hold check is removed. The two
+# trees are not balanced to each other. The scan chain crosses once, from the
+# reg_clk flops through the lockup latch to a clk flop's scan input, and that
+# latch is left out of the first exception, so the crossing keeps its hold
+# check. No chain crosses from clk to reg_clk.
+set_false_path -hold -from [all_registers -clock reg_clk -edge_triggered] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [all_registers -clock reg_clk -edge_triggered -data_pins]
