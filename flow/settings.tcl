@@ -118,7 +118,7 @@ set cell_power_per_um2      0.0039
 #   layer                   width   pitch   offset
 set grid_rail_m1            {M1     0.018   0.54    0.0}
 set grid_rail_m2            {M2     0.018   0.54    0.0}
-set grid_m5                 {M5     0.216   10.80   2.70}
+set grid_m5                 {M5     0.312   10.80   2.70}
 set grid_m6                 {M6     0.288   10.80   2.70}
 set grid_m7                 {M7     0.544   21.60   5.40}
 set grid_m8                 {M8     1.600   10.80   5.40}
