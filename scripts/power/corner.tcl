@@ -259,7 +259,7 @@ foreach run $runs {
     puts $report ""
     puts $report "== Hold buffers"
     puts $report [format "%-26s %d" hold_cells [llength $hold_cells]]
-    puts $report [format "%-26s %10s" hold_mw [milliwatts $hold_w]]
+    puts $report [format "%-26s %10.5f" hold_mw [expr {1e3 * $hold_w}]]
     puts $report [format "%-26s %10.2f   %s" hold_share_pct [expr {100.0 * $hold_w / $cells_w}] "of standard-cell power"]
     puts $report ""
     puts $report "== Power table"
