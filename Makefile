@@ -299,9 +299,11 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/11_eco.odb
 
 include scripts/targets/checks.mk
 include scripts/power/reports.mk
+include flow/handoff/handoff.mk
 
 SIGNOFF_CONFIG := signoff/fft_engine.toml
 SIGNOFF_JOBS   ?= 6
+SIGNOFF_ARGS   ?=
 PYTHON         ?= python3
 
 .PHONY: model-check unit-tests route-check route-check-selftest early ci signoff xcheck
@@ -365,7 +367,8 @@ readme-picture: $(PNR_DIR)/final.def
 # Everything from a clean checkout to GDS, the sign-off command and the own checks
 signoff: ci
 	$(MAKE) target-checks target-selftests clock-report power-reports power-reports-selftest
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) handoff handoff-selftest
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # =============================================================================
 # Housekeeping

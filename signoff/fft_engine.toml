@@ -127,6 +127,18 @@ names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "r
 reason = "no register has writable bits above bit 15"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/fft_engine.lef"
+built     = "build/handoff/fft_engine.lef"
+
+[[rebuilt]]
+committed = "views/fft_engine_*.lib"
+built     = "build/handoff/fft_engine_*.lib"
+
+# -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
 
