@@ -52,7 +52,7 @@ $(SCAN_DIR)/scan_shift.log: $(SCAN_DIR)/scan_shift.f tools/simulate.mk
 	@rm -f $@
 	@echo "scan shift of $(LAYOUT_NETLIST) along $(LAYOUT_CHAINS)"
 	@/usr/bin/time -v -o $(SCAN_DIR)/scan_shift.time $(call simulate,$<,scan_shift_tb,$(SCAN_SEED),$@.run) \
-	  || { grep -E '^(ERROR|FATAL|  cycle)' $@.run | head -n 40; echo "scan-shift: FAIL" >&2; exit 1; }
+	  || { grep -E '^(ERROR|  cycle)' $@.run | head -n 40; grep -E '^FATAL' $@.run; echo "scan-shift: FAIL" >&2; exit 1; }
 	@tail -n 1 $@.run | grep -qx 'SCAN SHIFT PASS' \
 	  || { tail -n 20 $@.run; echo "scan-shift: FAIL" >&2; exit 1; }
 	@mv $@.run $@
