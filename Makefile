@@ -28,7 +28,7 @@ FORCE:
 
 include $(TOOLS_MK)
 
-.PHONY: lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
+.PHONY: record-paths lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -217,6 +217,18 @@ lockup-report: $(PNR_DIR)/11_eco.odb
 	    || { tail -n 20 $(PNR_DIR)/reports/lockup_$$corner.txt; exit 1; }; \
 	  grep -E '^(lockup latch|# |Startpoint|Endpoint)|slack' $(PNR_DIR)/reports/lockup_$$corner.txt; \
 	done
+
+# Worst paths of the last whole sign-off run and the SRAM read paths at SS,
+# as excerpts for a run record
+SIGNOFF_TIMING ?= $(BUILD)/signoff/fft_engine/timing
+
+record-paths: $(PNR_DIR)/11_eco.odb
+	@$(PYTHON) scripts/records/worst_paths.py $(SIGNOFF_TIMING)/func/SS/setup.rpt \
+	  $(SIGNOFF_TIMING)/func/FF/hold.rpt $(SIGNOFF_TIMING)/shift/FF/hold.rpt
+	@PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(SYNTH_SDC) \
+	  $(PNR_EXE) -exit scripts/records/sram_read_paths.tcl > $(PNR_DIR)/reports/sram_read_paths.txt 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/reports/sram_read_paths.txt; exit 1; }
+	@sed -n '/^# SRAM to read/,$$p' $(PNR_DIR)/reports/sram_read_paths.txt | grep -v '^$$'
 
 # Hold buffers of the final stage by class
 hold-buffers: $(PNR_DIR)/11_eco.odb
