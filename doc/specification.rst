@@ -441,10 +441,10 @@ tree to reach it load the trunk with long branches. With a target of 40 ps
 the south row reached 39 to 49 ps, but the registers behind the tapped nets
 fell behind, and at SS a port register stood 43 ps from the mean arrival,
 over the 37 ps that the clocking rules allow. With 20 ps the south row
-reaches 11 to 22 ps. The macro's clock, control and write pins sit at its
+reaches 2 to 22 ps (run r37). The macro's clock, control and write pins sit at its
 top end, which in the north row lies 40 um up the channel from the core.
-That wire takes the offset there (-38 to -5 ps) and gives 87 ps of slew at
-SS, so the north row's SRAM inputs keep hold cells. Turning the north row
+That wire takes most of the offset there (-27 to +27 ps) and gives 87 ps of
+slew at SS, so the north row's SRAM inputs keep hold cells. Turning the north row
 upside down would bring these pins to the core, but it moved the placement
 so that LVT and RVT repair missed setup by 53 ps in the lanes, and SLVT then
 took a fifth of the cells.
@@ -527,10 +527,12 @@ factor it measured. Table 9 gives the runs that set it.
    r20   0.171     267.41 x 167.13      63.40%         0.192         44,692
    r22   0.192     268.70 x 167.94      62.44%         0.175         45,125
    r36   0.175     267.84 x 167.40      63.04%         0.182         44,836
+   r37   0.175     267.84 x 167.40      63.26%         0.191         44,836
    ====  ========  ===================  =============  ============  ==========
 
 r05 used separate factors for scan (11%) and for tree and repair (15%).
-From r36 on the core is 265.68 x 165.24 um in a die of 267.84 x 167.40 um.
+r37 differs from r36 in its wider M5 straps only. From r36 on the core is
+265.68 x 165.24 um in a die of 267.84 x 167.40 um.
 
 11.2 Macros
 -----------

@@ -117,4 +117,4 @@ first measured outline. Table 3 compares it with r05.
    ===========================  =======  =======
 
 The clock report was not run on r20, and the runs after it showed that the
-SRAM taps for a 40 ps target disturb the tree (record r36).
+SRAM taps for a 40 ps target disturb the tree (record r37).

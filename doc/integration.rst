@@ -1,0 +1,233 @@
+.. ===========================================================================
+.. integration.rst: hard macro datasheet of fft_engine
+.. ===========================================================================
+
+=========================================
+Carsonella-FFT: integration datasheet
+=========================================
+
+1. Macro
+========
+
+``fft_engine`` is delivered as one flat ASAP7 hard macro of 267.84 x
+167.40 um (44,836 um2) with a core of 265.68 x 165.24 um. It holds about
+83,000 standard cells and twenty fakeram_256x64 SRAMs, runs ``clk`` at
+1.35 GHz and ``reg_clk`` at 250 MHz at SS, 0.63 V, 100 C, and routes signals
+on M1 to M7. The figures in this datasheet come from run r37 at commit
+5f5e26f unless a row names another source. Every figure that involves an
+SRAM rests on its typical-only Liberty and is an estimate.
+
+The hand-off views are built by ``make handoff`` from the final routed
+database into build/handoff. Table 1 lists them.
+
+.. table:: Table 1. Hand-off views
+
+   ==========================  ====================================  ==========================================
+   View                        File                                  Note
+   ==========================  ====================================  ==========================================
+   layout                      fft_engine.gds                        SRAMs as empty cells; the chip merges
+                                                                     its own SRAM layout
+   abstract                    fft_engine.lef (views/)               pins, M8 supply pins, obstructions on
+                                                                     M1 to M7, keep-out left open
+   timing at SS                fft_engine_ss.lib (views/)            functional mode, extracted parasitics
+   timing at FF                fft_engine_ff.lib (views/)            functional mode, extracted parasitics
+   netlist                     fft_engine.v, fft_engine_phys.v       without and with physical cells
+   parasitics                  fft_engine_slow.spef,                 one rule set serves both corners
+                               fft_engine_fast.spef
+   constraints                 fft_engine_func.sdc,                  self-contained, port delays as numbers
+                               fft_engine_shift.sdc
+   ==========================  ====================================  ==========================================
+
+The LEF and both Liberty files are committed in views/ and sign-off checks
+that they equal a fresh build.
+
+2. Pins
+=======
+
+Pins sit on three edges. Table 2 gives them by edge, layer and clock; the
+interface specification gives their function and timing.
+
+.. table:: Table 2. Pins by edge
+
+   ===============================================  ====  =========  ===========
+   Pins                                             Edge  Layers     Clock
+   ===============================================  ====  =========  ===========
+   ``in_data[191:0]``, ``in_valid``, ``in_first``   W     M4, M6     ``clk``
+   ``in_ready``                                     W     M6         ``clk``
+   ``out_data[191:0]``, ``out_valid``,              E     M4, M6     ``clk``
+   ``out_first``
+   ``out_ready``                                    E     M6         ``clk``
+   ``reg_req``, ``reg_we``, ``reg_addr``,           N     M5, M7     ``reg_clk``
+   ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+   ``clk``, ``reg_clk``                             N     M5         --
+   ``rst_n``, ``reg_rst_n``, ``test_mode``          N     M5         async
+   ``scan_en``, ``scan_in[15:0]``,                  N     M5, M7     ``clk``;
+   ``scan_out[15:0]``                                                ``scan_in[7]``
+                                                                     on ``reg_clk``
+   ``VDD``, ``VSS``                                 --    M8         --
+   ===============================================  ====  =========  ===========
+
+3. Timing
+=========
+
+3.1 Port budgets
+----------------
+
+The block was closed against the budgets of Table 3, counted from the mean
+clock arrival at its registers. The chip must leave the rest of each
+period to its own paths.
+
+.. table:: Table 3. Port budgets in functional mode
+
+   =================  ===============================  ==============================
+   Ports              Outside the block                Clock
+   =================  ===============================  ==============================
+   ``in_*``           300 ps in and out                ``clk``, 740.7 ps
+   ``out_*``          370 ps in and out                ``clk``, 740.7 ps
+   ``reg_*``          2.0 ns in and out                ``reg_clk``, 4.0 ns
+   scan and test      20% of the launching period      ``clk`` (``scan_in[7]``:
+                                                       ``reg_clk``)
+   =================  ===============================  ==============================
+
+3.2 Clock insertion
+-------------------
+
+The chip sees the block's clock pins as the roots of its trees. Table 4
+gives the insertion delay and the spread at the registers on port paths,
+from the routed design with extracted wires (make clock-report).
+
+.. table:: Table 4. Clock insertion at the registers, r37
+
+   ===========  =======  ========  =========  ========  ===========  =======================
+   Clock        Corner   Mean      Earliest   Latest    Port spread  Register clock slew
+   ===========  =======  ========  =========  ========  ===========  =======================
+   ``clk``      SS       346.2 ps  328.9 ps   372.6 ps  23.5 ps      57.5 ps
+   ``clk``      TT       256.1 ps  243.3 ps   275.6 ps  16.4 ps      40.2 ps
+   ``clk``      FF       204.4 ps  192.8 ps   221.0 ps  12.9 ps      32.4 ps
+   ``reg_clk``  SS       182.3 ps  173.6 ps   193.7 ps  11.3 ps      31.2 ps
+   ``reg_clk``  TT       133.0 ps  126.7 ps   146.0 ps  13.0 ps      21.2 ps
+   ``reg_clk``  FF       104.5 ps  99.6 ps    117.9 ps  13.3 ps      16.4 ps
+   ===========  =======  ========  =========  ========  ===========  =======================
+
+Port spread is the largest distance of a port register's arrival from the
+mean. The register clock slew limit is 60 ps at TT.
+
+3.3 Liberty views
+-----------------
+
+The Liberty views give each input's setup and hold requirement and each
+output's clock to output delay against its clock pin, at the port with no
+input slew and the 10 fF load of the block's constraints. Table 5 gives the
+worst of each port group, as the view states it, from the readback check
+of r37 (make handoff). That check compares every port arc with flat timing
+of the routed block at the same corner. Setup and hold arcs are read at a
+table breakpoint, so only rounding separates them from flat timing, and
+they must agree within 0.1 ps. A clock to output arc stands for the routed
+output net by a pin capacitance and a load table, which cost up to 1.5 ps
+in r05 and 2.3 ps in r37, so those must agree within 3 ps. Setup and hold
+arcs include the block's 5% derate, while clock to output arcs do not, so
+the chip applies its own cell derate to the block.
+
+.. table:: Table 5. Worst port arcs of the Liberty views, r37 (ps)
+
+   ==========  ======  =======  =======  ============  ============  =========
+   Group       Corner  Setup    Hold     Clock to      Clock to      Largest
+                                         out min       out max       deviation
+   ==========  ======  =======  =======  ============  ============  =========
+   ``in_*``    SS      -58.2    271.8    475.1         566.9         2.28
+   ``in_*``    FF      -49.4    167.2    276.1         320.7         1.56
+   ``out_*``   SS      -87.7    252.6    390.9         567.4         0.81
+   ``out_*``   FF      -51.6    163.6    230.2         322.0         0.53
+   ``reg_*``   SS      125.6    120.7    249.3         378.0         0.84
+   ``reg_*``   FF      55.6     81.3     144.8         217.6         0.89
+   scan        SS      -15.5    283.1    411.2         603.0         0.66
+   scan        FF      -24.8    176.4    242.7         326.9         0.46
+   ==========  ======  =======  =======  ============  ============  =========
+
+The ``in_*`` clock to output arcs are those of ``in_ready``, and the
+``out_*`` setup and hold those of ``out_ready``. The views are functional:
+``scan_en`` and ``test_mode`` are held at 0 and have no arcs, and the
+unread ``reg_wdata[31:16]`` have none either. The resets' arcs are recovery
+checks, while the block bounds them by a delay that a timing model cannot
+carry, and flat timing is about 330 ps tighter there. No port arc passes
+through an SRAM, so none rests on its typical-only view, though the
+views' leakage includes its 2.58 mW typical figure. Leakage is 3.38 mW at
+SS and 2.62 mW at FF, and the area is the die's.
+
+4. Power and grid
+=================
+
+The supply pins are the M8 straps, 1.6 um wide at a 10.8 um pitch, VDD and
+VSS alternating. The block's own grid uses M1 and M2 rails, M5 straps over
+the macros, M6 straps at 10.8 um and M7 straps at 21.6 um. The chip may
+route over the block on M8 between the straps and on M9; M1 to M7 are
+taken. The block's static IR drop was held to 2% of the 0.63 V supply at
+the M8 pins (1.88% in r05, an estimate that rests on the SRAM's typical
+view), and the chip's own drop to those pins adds to it.
+
+Power by workload is given by make power-reports and recorded in the run
+records. At TT, full load takes about 108 mW, of which about 75 mW are
+the SRAMs (an estimate), idle about 3.5 mW and half rate about 55 mW
+(r05 figures, record r36 for the current layout).
+
+5. Keep-out
+===========
+
+A 25 x 25 um keep-out for the chip's process and thermal monitor is centred
+at 35% of the die width from the west edge and at mid-height (93.7, 83.7 um
+from the die's lower-left corner). It is a placement blockage and a
+routing blockage on M1 to M5, so the block's cells and M1 to M5 wires stay
+out of it, and only the block's M6 and M7 wires and straps cross it. The
+LEF leaves M1 to M5 open over it for the monitor.
+
+6. Resets
+=========
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port and the core.
+Both are active low and asserted asynchronously. Each must be held low for
+at least 24 ns (six ``reg_clk`` cycles) and may be asserted at any time.
+Each is released through two asynchronous and two plain flops in each
+domain, so the release is timed as data. After a reset, wait for
+CORE_IN_RESET to read 0 before the first start. The interface
+specification, section 4, gives the sequences in full.
+
+7. Scan
+=======
+
+Every functional flop is a scan flop, in 16 chains from ``scan_in[i]`` to
+``scan_out[i]``: chains 0 to 2 hold 978 flops and chains 3 to 15 hold 977.
+The scan flop has only an inverting output, so a chain inverts once per
+flop, and a chain of odd length returns its input inverted. Chain 7 starts
+with the 167 ``reg_clk`` flops of the register port, then passes a lockup
+latch (``scan_lockup_7``, transparent while ``reg_clk`` is low) and goes on
+through ``clk`` flops, so ``scan_in[7]`` is timed against ``reg_clk``.
+
+The test holds ``test_mode`` at 1, which keeps every reset synchronizer
+released, and drives ``scan_en`` at 1 to shift, which opens every clock
+gate. Both clocks run at 100 MHz and in phase during shift. The SRAMs write
+whatever their bank registers hold while the chains shift, so their
+contents are lost after a test.
+
+8. SRAMs
+========
+
+The twenty fakeram_256x64 macros come with a typical-only Liberty and no
+layout. The GDS holds them as empty cells of their LEF size, and the chip
+must merge the SRAM layout that its process provides. Their timing takes a
+10% derate at every corner, and every arc of the block's Liberty views that
+passes through an SRAM is marked as resting on the typical view. Their
+power and their share of the IR drop are estimates. Each SRAM is clocked
+up to 22 ps ahead of its bank registers at FF in the south row (specification, section 8.4).
+
+9. Not verified
+===============
+
+These were not verified, or only in part:
+
+- Scan capture (no ATPG run); only shifting is simulated, and equivalence
+  is proved with ``scan_en`` and ``test_mode`` at 0.
+- The SRAMs' timing, power and IR drop beyond their typical-only views.
+- The keep-out's content and the chip's routing over the block.
+- The block inside a chip: flat timing of chip and block together, and the
+  chip's IR drop.
+- The remaining items of the README's list of open items and weaknesses.
