@@ -120,12 +120,43 @@ The SRAM read paths at SS, from the flow's timer on extracted wires:
    SRAM to its read register               +333.6 ps  g_set[0].g_half[1].g_bank[0].u_bank.read_data[33]
    read register through the crossbar      +138.2 ps  to g_lane[0].u_lane.u_bfly_r2.u_q[10]
 
-8. Before and after
+8. Power
+========
+
+make power-reports on r37 gave Table 3 (mW; the SRAM figures and every
+total that holds one are estimates, since the SRAM's Liberty is typical
+only and is read at every corner). The activity comes from the bench's
+gate-level runs without cell delays, so glitch power is left out.
+
+.. table:: Table 3. Power by workload and corner, r37 (mW)
+
+   =========  ======  =======  ======  =====  ==========  =============  =======  ======  =====
+   Workload   Corner  Total    Cells   Clock  Sequential  Combinational  Leakage  SRAM    Hold
+   =========  ======  =======  ======  =====  ==========  =============  =======  ======  =====
+   full load  TT      106.80   31.51   9.86   12.78       8.77           0.095    75.29   0.393
+   half rate  TT      54.69    16.07   5.26   6.44        4.28           0.097    38.62   0.195
+   idle       TT      3.52     0.94    0.69   0.14        0.00           0.111    2.58    0.000
+   full load  SS      101.61   26.32   7.93   10.44       7.05           0.903    75.29   0.312
+   full load  FF      116.48   41.19   13.19  16.56       11.39          0.053    75.29   0.497
+   =========  ======  =======  ======  =====  ==========  =============  =======  ======  =====
+
+Hold buffers take 1.25% of the standard-cell power at full load and TT,
+against 4.90% in r05 on the same reports. Some excerpts of the reports:
+
+.. code-block:: text
+
+   power: workload at TT, total 106.799 mW (estimate), cells 31.506 mW, SRAM 75.294 mW (estimate), hold 0.393 mW
+   power: idle at TT, total 3.519 mW (estimate), cells 0.941 mW, SRAM 2.578 mW (estimate), hold 0.000 mW
+   power: halfrate at TT, total 54.690 mW (estimate), cells 16.069 mW, SRAM 38.623 mW (estimate), hold 0.195 mW
+   power: workload at SS, total 101.611 mW (estimate), cells 26.317 mW, SRAM 75.294 mW (estimate), hold 0.312 mW
+   power: workload at FF, total 116.484 mW (estimate), cells 41.194 mW, SRAM 75.294 mW (estimate), hold 0.497 mW
+
+9. Before and after
 ===================
 
-Table 3 compares r37 with r05.
+Table 4 compares r37 with r05.
 
-.. table:: Table 3. r05 against r37
+.. table:: Table 4. r05 against r37
 
    ================================  =============  =============
    Figure                            r05            r37
@@ -157,8 +188,8 @@ rose from 1.88% to 1.97%, since the die fell by 3.8% and with it the
 number of M8 straps; the wider M5 straps of r37 brought it back from
 2.03%.
 
-9. Not checked
-==============
+10. Not checked
+===============
 
 The SRAM offset is reported at the clock tree stage and not again on the
 routed design. Power and IR drop rest on the SRAM's typical view. The hold
