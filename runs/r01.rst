@@ -76,3 +76,6 @@ buffers included), and the flow's peak memory 1.1 GB. A trial global route
 found 55 edges over adjusted capacity around the keep-out and the middle
 band, each with free tracks nearby. Not checked in this run: clock tree,
 routing and sign-off.
+
+The timing reports of r01 were not kept, so this record holds no lines of
+its worst paths.

@@ -41,3 +41,6 @@ last radix-5 pass's values until the next pass loaded new ones.
 The selects now fall to zero whenever no butterfly is issued, so the
 change happens at the end of the radix-5 pass, before any 64-point work.
 Run r04 checks the result.
+
+The timing reports of r03 were not kept, so this record holds no lines of
+its worst paths.

@@ -44,3 +44,6 @@ the held request and done buses as qualified crossings; a run of
 ``scan_in[7]``, which is timed on ``reg_clk``, was a fifth of the core
 period and is now a fifth of ``reg_clk``'s period, as the percentage
 budget requires. The next whole run records its figures.
+
+The timing reports of r04 were not kept, so this record holds no lines of
+its worst paths.

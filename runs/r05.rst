@@ -85,3 +85,16 @@ typical-only Liberty and are estimates.
 The setup margin at SS and the hold margin at FF are small; the closest
 setup paths are in the radix-5 constant products. The IR drop is within
 its 2% limit by 0.12 points, on the SRAM's Liberty power.
+
+Sign-off's timing reports of r05 were not kept. The worst paths of the
+flow's own timing at the ECO stage (extracted wires, SS for setup and FF
+for hold), read again with scripts/records/worst_paths.py, are:
+
+.. code-block:: text
+
+   # 11_eco_setup_paths.rpt
+   +1.4 ps  g_lane[1].u_lane.u_bfly_r5.d_sum_re[18]$_DFF_P_ -> g_lane[1].u_lane.u_bfly_r5.k1_re[42]$_DFF_P_  (largest stages: 94.4 ps g_lane[1].u_lane.u_bfly_r5.d_sum_re[18]$_DFF_P_/QN, 58.8 ps g_lane[1].u_lane.u_bfly_r5._18047_/Y)
+   +3.0 ps  g_lane[1].u_lane.u_bfly_r5.d_sum_re[18]$_DFF_P_ -> g_lane[1].u_lane.u_bfly_r5.k1_re[41]$_DFF_P_  (largest stages: 94.4 ps g_lane[1].u_lane.u_bfly_r5.d_sum_re[18]$_DFF_P_/QN, 58.8 ps g_lane[1].u_lane.u_bfly_r5._18047_/Y)
+   # 11_eco_hold_paths.rpt
+   +2.4 ps  g_set[0].g_half[0].g_bank[0].u_bank.address_q[1]$_DFFE_PP_ -> g_set[0].g_half[0].g_bank[0].u_bank.u_ram  (largest stages: 49.2 ps g_set[0].g_half[0].g_bank[0].u_bank.address_q[1]$_DFFE_PP_/QN, 29.0 ps clkbuf_0_clk/Y)
+   +6.1 ps  reg_wdata[2] -> u_reg_port.request_data[2]$_DFF_P_  (largest stages: 42.6 ps clkbuf_1_0__f_reg_clk/Y, 23.9 ps clkbuf_leaf_2_reg_clk/Y)

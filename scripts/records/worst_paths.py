@@ -31,6 +31,7 @@ def main():
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--count", type=int, default=3)
     parser.add_argument("--through", help="keep only paths whose stages name this text")
+    parser.add_argument("--ps", action="store_true", help="the report is in ps (the flow's), not ns (sign-off's)")
     arguments = parser.parse_args()
     for path in arguments.reports:
         found = list(paths_of(open(path).read()))
@@ -40,10 +41,11 @@ def main():
             found = [entry for entry in found if any(arguments.through in name for _, name in entry[3])
                      or arguments.through in entry[1]]
         print(f"# {path}")
+        scale = 1.0 if arguments.ps else 1e3
         for slack, start, end, stages in sorted(found)[:arguments.count]:
-            largest = ", ".join(f"{1e3 * delay:.1f} ps {name}" for delay, name in
+            largest = ", ".join(f"{scale * delay:.1f} ps {name}" for delay, name in
                                 sorted(stages, key=lambda item: -item[0])[:2])
-            print(f"  {1e3 * slack:+.1f} ps  {start} -> {end}  (largest stages: {largest})")
+            print(f"  {scale * slack:+.1f} ps  {start} -> {end}  (largest stages: {largest})")
 
 
 if __name__ == "__main__":
