@@ -158,17 +158,18 @@ SS and 2.62 mW at FF, and the area is the die's.
 =================
 
 The supply pins are the M8 straps, 1.6 um wide at a 10.8 um pitch, VDD and
-VSS alternating. The block's own grid uses M1 and M2 rails, M5 straps over
-the macros, M6 straps at 10.8 um and M7 straps at 21.6 um. The chip may
+VSS alternating. The block's own grid uses M1 and M2 rails, M5 straps of
+0.312 um and M6 straps at 10.8 um, M7 straps at 21.6 um, and vias from M5
+onto the macros' M4 supply pins. The chip may
 route over the block on M8 between the straps and on M9; M1 to M7 are
-taken. The block's static IR drop was held to 2% of the 0.63 V supply at
-the M8 pins (1.88% in r05, an estimate that rests on the SRAM's typical
-view), and the chip's own drop to those pins adds to it.
+taken. The block's static IR drop was held to 2% of the supply at the M8
+pins (1.97% or 13.8 mV in r37 at TT, an estimate that rests on the SRAM's
+typical view), and the chip's own drop to those pins adds to it.
 
 Power by workload is given by make power-reports and recorded in the run
-records. At TT, full load takes about 108 mW, of which about 75 mW are
-the SRAMs (an estimate), idle about 3.5 mW and half rate about 55 mW
-(r05 figures, record r36 for the current layout).
+records. In r37 at TT, full load takes 106.8 mW, of which 75.3 mW are the
+SRAMs (an estimate), half rate 54.7 mW and idle 3.5 mW; full load takes
+101.6 mW at SS and 116.5 mW at FF.
 
 5. Keep-out
 ===========
