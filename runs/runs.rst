@@ -57,6 +57,7 @@ are estimates. Runs marked with a record have a page in this folder.
    r36  27c46b3   sign-off       +10.4     0         +7.8   17        0    63.0%  85,347  r37
    r37  5f5e26f   sign-off       +13.2     0         +6.4   47        0    63.3%  85,097  r37
    r38  5f5e26f*  ECO and GDS    +13.2     0         +12.2  47        0    63.4%  85,097  r37
+   r39  0d3189a   release        +13.2     0         +6.4   47        0    63.3%  85,097  r39
    ===  ========  =============  ========  ========  =====  ========  ===  =====  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
