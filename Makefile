@@ -122,8 +122,8 @@ define stream_gds
 endef
 
 # The ECO stage writes the final DEF and netlist beside its database
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/11_eco.odb
-	@test -s $@ || { echo "$@ is missing; remove $(PNR_DIR)/11_eco.odb to run the ECO stage again"; exit 1; }
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	@test -s $@ || { echo "$@ is missing; remove $(PNR_DIR)/$(ROUTED_STAGE).odb to run that stage again"; exit 1; }
 
 $(PNR_DIR)/final.gds: $(call stamp,$(PNR_DIR)/final.def) $(call stamp,flow/gds.py)
 	$(call stream_gds,$(PNR_DIR)/final.def,$@)
@@ -186,8 +186,11 @@ figures:
 # Clock trees
 # =============================================================================
 
+# Last stage of a routed layout: the 1.0 flow's, or an ECO's
+ROUTED_STAGE ?= 11_eco
+
 # Insertion delay and skew at the port registers of one stage, at each corner
-CLOCK_STAGE ?= 11_eco
+CLOCK_STAGE ?= $(ROUTED_STAGE)
 
 clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
 	@status=0; for corner in slow fast typical; do \
@@ -210,9 +213,9 @@ clock-report-selftest: $(PNR_DIR)/$(CLOCK_STAGE).odb
 	fi
 
 # Shift-mode timing into and out of the scan lockup latch, at FF and SS
-lockup-report: $(PNR_DIR)/11_eco.odb
+lockup-report: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	@for corner in fast slow; do \
-	  LOCKUP_CORNER=$$corner LOCKUP_STAGE=11_eco PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+	  LOCKUP_CORNER=$$corner LOCKUP_STAGE=$(ROUTED_STAGE) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
 	    $(PNR_EXE) -exit scripts/lockup_report.tcl > $(PNR_DIR)/reports/lockup_$$corner.txt 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/reports/lockup_$$corner.txt; exit 1; }; \
 	  grep -E '^(lockup latch|# |Startpoint|Endpoint)|slack' $(PNR_DIR)/reports/lockup_$$corner.txt; \
@@ -222,7 +225,7 @@ lockup-report: $(PNR_DIR)/11_eco.odb
 # as excerpts for a run record
 SIGNOFF_TIMING ?= $(BUILD)/signoff/fft_engine/timing
 
-record-paths: $(PNR_DIR)/11_eco.odb
+record-paths: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	@$(PYTHON) scripts/records/worst_paths.py $(SIGNOFF_TIMING)/func/SS/setup.rpt \
 	  $(SIGNOFF_TIMING)/func/FF/hold.rpt $(SIGNOFF_TIMING)/shift/FF/hold.rpt
 	@PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(SYNTH_SDC) \
@@ -231,11 +234,11 @@ record-paths: $(PNR_DIR)/11_eco.odb
 	@sed -n '/^# SRAM to read/,$$p' $(PNR_DIR)/reports/sram_read_paths.txt | grep -v '^$$'
 
 # Hold buffers of the final stage by class
-hold-buffers: $(PNR_DIR)/11_eco.odb
-	@HOLD_STAGE=11_eco PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR_EXE) -exit scripts/hold_buffers.tcl \
-	  > $(PNR_DIR)/reports/11_eco_hold_buffers.txt 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/reports/11_eco_hold_buffers.txt; exit 1; }
-	@sed -n '/^hold buffers of/,$$p' $(PNR_DIR)/reports/11_eco_hold_buffers.txt
+hold-buffers: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	@HOLD_STAGE=$(ROUTED_STAGE) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR_EXE) -exit scripts/hold_buffers.tcl \
+	  > $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt; exit 1; }
+	@sed -n '/^hold buffers of/,$$p' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt
 
 # =============================================================================
 # Floorplan and scan checks
@@ -254,7 +257,7 @@ check-floorplan: $(PNR_DIR)/7_placed.odb
 # The routed design, with its wires, against the same targets
 ROUTED_DEF ?= $(PNR_DIR)/final.def
 
-check-floorplan-routed: $(PNR_DIR)/11_eco.odb
+check-floorplan-routed: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	@CHECK_DEF=$(ROUTED_DEF) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) \
 	  CHECK_STAGE=routed PNR_DIR=$(PNR_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -263,7 +266,7 @@ check-floorplan-routed: $(PNR_DIR)/11_eco.odb
 SELFTEST     := $(PNR_DIR)/selftest
 SRAM_MASTER  := fakeram_256x64
 
-check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/11_eco.odb
+check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/$(ROUTED_STAGE).odb
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	@sed '0,/$(SRAM_MASTER) + FIXED ( \([0-9]*\) \([0-9]*\) ) FN ;/s//$(SRAM_MASTER) + FIXED ( \1 \2 ) N ;/' \
 	  $(CHECK_DEF) > $(SELFTEST)/orientation.def
@@ -312,6 +315,7 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/11_eco.odb
 include scripts/targets/checks.mk
 include scripts/power/reports.mk
 include flow/handoff/handoff.mk
+include eco/eco1/eco1.mk
 
 SIGNOFF_CONFIG := signoff/fft_engine.toml
 SIGNOFF_JOBS   ?= 6
@@ -341,8 +345,8 @@ xcheck:
 	$(MAKE) -f scripts/xcheck/Makefile xcheck
 
 # Router DRC and slack of the last stage, against signoff/pending
-route-check: $(PNR_DIR)/11_eco.odb
-	$(PYTHON) scripts/route/check_route.py $(PNR_DIR)/reports/11_eco.figures
+route-check: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	$(PYTHON) scripts/route/check_route.py $(PNR_DIR)/reports/$(ROUTED_STAGE).figures
 
 route-check-selftest:
 	@mkdir -p $(BUILD)/route

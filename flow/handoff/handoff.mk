@@ -9,7 +9,8 @@ HANDOFF_TOP     ?= fft_engine
 HANDOFF_PYTHON  ?= python3
 VIEWS_DIR       ?= views
 
-HANDOFF_DB      := $(HANDOFF_PNR)/11_eco.odb
+HANDOFF_STAGE   ?= 11_eco
+HANDOFF_DB      := $(HANDOFF_PNR)/$(HANDOFF_STAGE).odb
 HANDOFF_CHECK   := $(HANDOFF_DIR)/check
 HANDOFF_SELF    := $(HANDOFF_DIR)/selftest
 HANDOFF_FLOW    := flow/handoff/setup.tcl flow/common.tcl flow/settings.tcl
@@ -34,7 +35,7 @@ HANDOFF_VIEWS := $(H).gds $(H).lef $(H).v $(H)_physical.v \
 define handoff_run
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "hand-off $(1)"
-	@PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) $(2) \
+	@PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE) $(2) \
 	  /usr/bin/time -v -o $(HANDOFF_DIR)/logs/$(1).time \
 	  $(PNR_EXE) -exit $(3) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
@@ -75,7 +76,7 @@ handoff-views: $(H).lef $(H)_ss.lib $(H)_ff.lib
 # its PASS and FAIL lines kept and printed
 define handoff_check
 	@mkdir -p $(HANDOFF_CHECK)
-	@PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECK) $(2) \
+	@PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE) CHECK_WORK=$(HANDOFF_CHECK) $(2) \
 	  $(PNR_EXE) -exit $(3) > $(HANDOFF_CHECK)/$(1).log 2>&1; status=$$?; \
 	  grep -h -E '^(PASS|FAIL)|checks, ' $(HANDOFF_CHECK)/$(1).log | tee $(HANDOFF_CHECK)/$(1).txt; \
 	  grep -q -E '^[0-9]+ checks, 0 failed' $(HANDOFF_CHECK)/$(1).txt && exit $$status; exit 1
@@ -86,7 +87,7 @@ handoff-check: handoff-check-lef handoff-check-liberty handoff-check-sdc
 # Abstract: against the pins, keep-out and metal of the routed database
 $(HANDOFF_CHECK)/block_facts.txt: $(HANDOFF_DB) scripts/handoff/block_facts.tcl flow/settings.tcl
 	@mkdir -p $(@D)
-	@PNR_DIR=$(HANDOFF_PNR) CHECK_FACTS=$@ $(PNR_EXE) -exit scripts/handoff/block_facts.tcl \
+	@PNR_DIR=$(HANDOFF_PNR) HANDOFF_STAGE=$(HANDOFF_STAGE) CHECK_FACTS=$@ $(PNR_EXE) -exit scripts/handoff/block_facts.tcl \
 	  > $(HANDOFF_CHECK)/block_facts.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_CHECK)/block_facts.log; exit 1; }
 
 lef_check = CHECK_LEF=$(1) CHECK_FACTS=$(HANDOFF_CHECK)/block_facts.txt
@@ -102,7 +103,7 @@ $(HANDOFF_CHECK)/compare_flat.sdc $(HANDOFF_CHECK)/compare_model.sdc &: $(H)_fun
 	  --flat $(HANDOFF_CHECK)/compare_flat.sdc --model $(HANDOFF_CHECK)/compare_model.sdc
 
 $(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_DB) $(HANDOFF_CHECK)/compare_flat.sdc scripts/handoff/port_slacks.tcl $(HANDOFF_FLOW)
-	@PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_ROLE=flat \
+	@PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE) CHECK_ROLE=flat \
 	  CHECK_CORNER=$(corner_of_$*) CHECK_SDC=$(HANDOFF_CHECK)/compare_flat.sdc CHECK_OUT=$@ \
 	  $(PNR_EXE) -exit scripts/handoff/port_slacks.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
@@ -147,7 +148,7 @@ define expect_failure
 	echo "selftest: $(1) failed as it must: $$(grep -m 1 -E '$(3)' $(HANDOFF_SELF)/$(1).log)"
 endef
 
-self_run = PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_SELF) \
+self_run = PNR_DIR=$(HANDOFF_PNR) PNR_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STAGE=$(HANDOFF_STAGE) CHECK_WORK=$(HANDOFF_SELF) \
 	   $(1) $(PNR_EXE) -exit $(2)
 
 handoff-selftest: $(H).lef $(H)_ss.lib $(H)_ff.lib $(H)_func.sdc $(HANDOFF_CHECK)/block_facts.txt \

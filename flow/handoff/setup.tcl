@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 set handoff_dir             $::env(HANDOFF_DIR)
 set work_dir                [file join $handoff_dir work]
-set routed_db               [file join $results_dir 11_eco.odb]
+set routed_stage            [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "11_eco"}]
+set routed_db               [file join $results_dir $routed_stage.odb]
 file mkdir $work_dir
 
 # Corner of a session, the suffix of its files and its name in headers

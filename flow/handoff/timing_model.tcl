@@ -155,7 +155,7 @@ set header "/* [string repeat = 74]
    Mode       functional ([file tail $func_sdc] without set_driving_cell)
    Corner     $corner_title($corner), $volts V, $degrees C, with extracted parasitics
    Generator  flow/handoff/timing_model.tcl (make handoff), from the routed
-              database 11_eco.odb. Do not edit.
+              database $routed_stage.odb. Do not edit.
 
    Setup and hold arcs include the block's OCV derates. Clock-to-output
    arcs do not, so the instantiating design derates them as its own cells.

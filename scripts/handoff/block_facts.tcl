@@ -12,7 +12,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_db [file join $results_dir 11_eco.odb]
+read_db [file join $results_dir [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "11_eco"}].odb]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
