@@ -7,13 +7,14 @@ HERE       := $(ROOT)/scripts/xcheck
 BUILD      ?= $(ROOT)/build
 XCHECK     := $(abspath $(BUILD))/xcheck
 SEED       ?= 1
-CASES      := $(ROOT)/tests/cases
+CASES      ?= $(ROOT)/tests/cases
 CASE_FILES := $(foreach name,one30 len16_fwd len20_inv,$(foreach part,cfg in out,$(CASES)/$(name)_$(part).hex))
 
 include $(ROOT)/tools/simulate.mk
 
 # packages first, then the units and the SRAM model
-RTL        := $(sort $(wildcard $(ROOT)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv)))
+RTL_DIR    ?= $(ROOT)/rtl
+RTL        := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 MODELS     := $(ROOT)/sim/fakeram_256x64.v
 
 # The kit models its clock gate in its RVT cell file only, so a copy under

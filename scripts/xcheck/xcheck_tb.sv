@@ -18,6 +18,7 @@ module xcheck_tb;
   localparam logic [15:0] ADDR_SHIFT   = 16'h0008;
   localparam logic [15:0] ADDR_CONTROL = 16'h000C;
   localparam logic [15:0] ADDR_STATUS  = 16'h0010;
+  localparam logic [15:0] ADDR_PASSES  = 16'h0018;
 
   localparam logic [31:0] CONFIG_RESET = 32'h0000_2A07;
 
@@ -344,6 +345,7 @@ module xcheck_tb;
   // The whole batch must come out right, and STATUS must show it done.
   task automatic finish_case(input string name);
     logic [31:0] status;
+    logic [31:0] passes;
     int          cycles;
     cycles = 0;
     while (sent_beats < case_beats && cycles < BATCH_LIMIT) begin
@@ -359,6 +361,10 @@ module xcheck_tb;
     else if (status[0] || status[1] || status[9] || status[8] !== case_overflow || status[31:24] != status[23:16]) begin
       wrong($sformatf("case %s: STATUS %h after the batch", name, status));
     end
+
+    // Per-pass flags, where the design has them (0x0018 reads 0 otherwise)
+    reg_read(ADDR_PASSES, passes);
+    if ($isunknown(passes)) report("OVERFLOW_PASS", $sformatf("%h", passes));
   endtask
 
   task automatic run_case(input string name);
