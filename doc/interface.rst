@@ -120,16 +120,17 @@ core reset alone leaves CONFIG and SHIFT unchanged.
 
 .. table:: Table 2. Registers
 
-   =======  ==========  ======  ==========  ============================================
-   Address  Name        Type    Reset       Contents
-   =======  ==========  ======  ==========  ============================================
-   0x0000   ID          RO      0x46465401  block identifier and version
-   0x0004   CONFIG      RW      0x00002A07  [3:0] LENGTH code, [4] INVERSE, [15:8] LINES
-   0x0008   SHIFT       RW      0x00000000  [2i+1:2i] right shift of pass i, i = 0 to 5
-   0x000C   CONTROL     WO      --          write 1 to bit 0 to start a batch; reads 0
-   0x0010   STATUS      RO/W1C  0x00000000  see Table 3
-   0x0014   DONE_COUNT  RO      0x00000000  [15:0] batches done since reset, wraps
-   =======  ==========  ======  ==========  ============================================
+   =======  =============  ======  ==========  ============================================
+   Address  Name           Type    Reset       Contents
+   =======  =============  ======  ==========  ============================================
+   0x0000   ID             RO      0x46465402  block identifier and version
+   0x0004   CONFIG         RW      0x00002A07  [3:0] LENGTH code, [4] INVERSE, [15:8] LINES
+   0x0008   SHIFT          RW      0x00000000  [2i+1:2i] right shift of pass i, i = 0 to 5
+   0x000C   CONTROL        WO      --          write 1 to bit 0 to start a batch; reads 0
+   0x0010   STATUS         RO/W1C  0x00000000  see Table 3
+   0x0014   DONE_COUNT     RO      0x00000000  [15:0] batches done since reset, wraps
+   0x0018   OVERFLOW_PASS  W1C     0x00000000  [i] a done batch saturated in pass i, i = 0 to 5
+   =======  =============  ======  ==========  ============================================
 
 Unused bits of CONFIG and SHIFT read 0 and ignore writes. LENGTH codes
 0 to 8 select 16, 20, 24, 30, 32, 40, 48, 60 and 64 points. The passes are
@@ -155,6 +156,18 @@ SHIFT fields of passes that a length does not have are ignored.
 Writing 1 to a W1C bit clears it; writing 0 leaves it. A flag that is set
 and cleared in the same cycle stays set.
 
+OVERFLOW_PASS tells software which pass needs a larger shift. Bit i is set
+when a done batch saturated at least one value in its pass i, numbered as
+the SHIFT fields, and bits [31:6] read 0. Its bits are set in the same
+``reg_clk`` cycle and by the same rules as STATUS.OVERFLOW, so at each done
+event STATUS.OVERFLOW is set exactly when the batch sets at least one bit.
+A value belongs to the pass that computed it, whatever cycle its flag
+leaves the lanes in, and to the batch that the pass belongs to. A batch
+ended by a framing error sets no bit. Each bit is a W1C flag of its own, so
+a write clears the bits given as 1, and a bit that is set in the same
+``reg_clk`` cycle as a write clears it stays set. The two registers are
+cleared separately, so after a clear of one they may differ.
+
 3.3 Starting a batch
 --------------------
 
@@ -175,8 +188,8 @@ is running, so that batches follow without gaps.
 
 When a batch is done (its last output beat sent, or ended by a framing
 error) the core returns its sequence number. DONE_SEQ takes it,
-DONE_COUNT increments, OVERFLOW or FRAME_ERROR are set if the batch
-reported them, and BUSY falls if the number equals START_SEQ. A status read
+DONE_COUNT increments, OVERFLOW, the OVERFLOW_PASS bits or FRAME_ERROR are
+set if the batch reported them, and BUSY falls if the number equals START_SEQ. A status read
 right after a start therefore never shows the previous batch as done.
 
 Writes to CONFIG and SHIFT while a batch runs take effect at the next
@@ -209,8 +222,8 @@ core's pipelines, its configuration and the core ends of the crossings.
 falling and stay 0 until the reset has ended and a new start is taken. The
 register side sees the reset within four ``reg_clk`` cycles: it clears
 BUSY, PENDING, START_SEQ and DONE_SEQ, sets ABORTED, and sets CORE_IN_RESET
-until the reset has ended. CONFIG, SHIFT, DONE_COUNT and the sticky flags
-other than ABORTED keep their values, and the register port keeps
+until the reset has ended. CONFIG, SHIFT, DONE_COUNT, OVERFLOW_PASS and the
+sticky flags other than ABORTED keep their values, and the register port keeps
 answering. ABORTED is also set at power-up when ``rst_n`` is released after
 ``reg_rst_n``, since the core is then in reset alone for a while. A start
 written while CORE_IN_RESET is 1 is refused.
@@ -256,4 +269,7 @@ Table 4 gives the outcome wherever requests can meet.
                                             batch's result set is read out
    reset during a crossing transfer         both ends are cleared; the transfer is lost and
                                             the register side reports ABORTED (core reset)
+   core reset as a done event is taken      the event's flags may be taken partly before and
+                                            partly after the core clears them, so OVERFLOW
+                                            and OVERFLOW_PASS may disagree for that event
    =======================================  =================================================

@@ -155,7 +155,8 @@ programmed right shift (0 to 3), the output is
 
 where >> is an arithmetic shift, so that rounding is to nearest with ties
 toward plus infinity. sat() limits y to [-2^23, 2^23 - 1] and, where it
-changes the value, sets the batch's overflow flag. Real and imaginary parts
+changes the value, sets the batch's overflow flag and its flag for the
+pass (section 14.2). Real and imaginary parts
 are rounded and saturated separately. A butterfly of a line that does not
 exist (the odd line of the last pair of an odd line count) sets no flag.
 
@@ -391,7 +392,8 @@ direction, line count, shifts and sequence number) qualified by a toggle,
 which ``sync_2ff`` brings into the core. The core captures the bus when it
 can accept a batch and returns the toggle as its acknowledgement. Each
 finished batch returns a done event the same way: a held bus (sequence
-number, overflow, framing error) qualified by a toggle. Done events come in
+number, overflow, the six per-pass flags of section 14.3, framing error)
+qualified by a toggle. Done events come in
 start order, a batch ended by a framing error included, at least 32
 ``clk`` cycles apart. Every crossing is a
 two-flop synchronizer on a toggle, and all data that crosses is held
@@ -591,6 +593,116 @@ The RTL is frozen at commit 6171dc3, after the first full pass through
 routing and sign-off. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit. The outline of section 11
 joins the specification's limits at this freeze.
+
+14. Release 1.1
+===============
+
+Release 1.1 reports saturation by pass, so that software can tell which
+pass needs a larger shift. It is built as an ECO on the routed database of
+release 1.0, whose RTL, constraints and layout scripts stay as they are.
+
+14.1 Changes from 1.0
+---------------------
+
+Table 11 lists every change. Ports, pins, clocks, SRAMs, budgets and the
+outline are those of 1.0.
+
+.. table:: Table 11. Release 1.1 against 1.0
+
+   ============================  ================  =====================================
+   Item                          1.0               1.1
+   ============================  ================  =====================================
+   ID                            0x46465401        0x46465402
+   OVERFLOW_PASS (0x0018)        reads 0           W1C, bit i for pass i
+   done bus                      10 bits           16 bits (six per-pass flags added)
+   sequencer registers           140               168
+   register port registers       162               168
+   scan chain lengths            977 and 978       979 and 980
+   ============================  ================  =====================================
+
+14.2 Pass of a saturation
+-------------------------
+
+A lane flags a saturation 14 cycles after the butterfly's read address was
+issued, so the flags of a pass leave the lanes after its reads have ended
+and while the next pass starts. The sequencer therefore keeps the pass
+number of arriving flags in a register of its own (``flag_stage``), which
+takes the number of a new pass 8 cycles after that pass's start, and sets
+the per-pass flag of that number beside the single overflow flag of the
+batch.
+
+Let S be the cycle of a pass's start and B its butterflies (at least 4, for
+the radix-5 pass of 20 points). Its flags arrive in cycles S+15 to S+B+14.
+The next pass starts at S+B+11 at the earliest, because of the gap of
+section 5.2, so the last flag of a pass comes at most 3 cycles after the
+next pass's start, and the first flag of the next pass 15 cycles after it.
+Any switch from 3 to 14 cycles after the start is correct, whatever B is,
+and the switch at 8 leaves 5 cycles on one side and 6 on the other. The
+window rests on the read, lane and gap latencies of sections 5.1 and 5.2,
+and a change of any of them must check it again.
+
+The batch of a flag follows the rule of 1.0. Flags up to the move of the
+batch to the back slot set the front slot's flags, the flag in the cycle
+of the move is taken with them, and flags after it set the back slot's. The
+next batch cannot start a pass until 5 cycles after the move, and its
+first flag comes 15 cycles after that, after the last drained flag.
+STATUS.OVERFLOW and the OR of the per-pass bits are set by the same events,
+so they are equal for every batch.
+
+14.3 Done crossing
+------------------
+
+The six per-pass flags join the held done bus of section 8.3. They change
+with the done toggle and hold until the next done event, at least 32
+``clk`` cycles later, and the register side captures them on the
+synchronized toggle as it does the overflow flag. No synchronizer is added.
+
+14.4 ECO
+--------
+
+The change is synthesized from the patched RTL with the 1.0 script. Each
+register input, clock-gate enable, macro input and output port of that
+netlist is compared with the same pin of the routed 1.0 netlist by
+simulation on random words, drawn at several densities of ones so that
+address decoders are exercised too. Inputs that differ, and those of new
+registers, are rebuilt: a net whose words the routed netlist already
+carries is taken from there, and the rest of the cone is copied. Gates that
+then drive nothing are swept. Equivalence of the finished layout with the
+patched RTL proves what the words suggest.
+
+The stages run on the routed 1.0 database, each saving its own: the cones
+(12_cones), placement of the new cells with every start cell locked
+(13_place), scan stitching (14_scan), repair (15_repair), incremental
+routing (16_route) and fill (17_fill), then the GDS. Repair may size new
+cells and add buffers only on nets that the ECO changed, on the nets of
+registers whose clock nets took new flops, and on the scan input of chain
+1, where one delay cell lifts the hold slack of 1.0's worst path.
+
+New flops join the chain of a slot near them, one whose neighbours are of
+their clock. Chains that are then longer than their share of the total
+give new ``clk`` flops to the shorter chains, and a link longer than 20 um
+gets a buffer at each end, so that the long scan wire hangs on neither
+flop's functional net. The 16 chains stay within one flop of each other.
+
+14.5 Size estimate
+------------------
+
+The bounds on the ECO's size come from the synthesis of the change: 34 new
+flops and 131 new cells in the sequencer and register port. The estimate
+counts the cones at that size, one buffer at each end of a link for at
+most 14 flops moved to distant chains, about one repair or hold buffer
+for each new flop, and the delay cell of chain 1. Each new cell has about
+three nets, one of them shared with a neighbour. Table 12 gives the bounds.
+
+.. table:: Table 12. ECO size
+
+   ===============  ========  ===============================================
+   Figure           Bound     Derivation
+   ===============  ========  ===============================================
+   cells_added      300       165 + 28 link buffers + 34 repair + 1, rounded up
+   cells_moved      0         start cells are locked in every step
+   nets_rerouted    700       about 2.3 nets a new cell
+   ===============  ========  ===============================================
 
 Appendix A. Bank map tables
 ===========================
