@@ -3,6 +3,7 @@
 # =============================================================================
 
 EQUIV_DIR           ?= $(BUILD)/equiv
+EQUIV_RTL_FILES     ?= $(RTL_FILES)
 EQUIV_THREADS       ?= 4
 EQUIV_BUDGET_S      ?= 1800
 EQUIV_JOB           ?= tools/equiv_job.yaml
@@ -34,15 +35,15 @@ $(EQUIV_NETLIST): $(LAYOUT_NETLIST) tools/strip_ports.tcl
 	@mkdir -p $(@D)
 	@tclsh tools/strip_ports.tcl $< $@ $(EQUIV_REMOVE_PORTS) || { rm -f $@; exit 1; }
 
-$(EQUIV_REFERENCE): $(RTL_FILES) tools/equiv.mk
-	@test -n "$(strip $(RTL_FILES))" || { echo "equiv.mk: no RTL files (design.json or RTL_FILES)" >&2; exit 1; }
+$(EQUIV_REFERENCE): $(EQUIV_RTL_FILES) tools/equiv.mk
+	@test -n "$(strip $(EQUIV_RTL_FILES))" || { echo "equiv.mk: no RTL files (design.json or EQUIV_RTL_FILES)" >&2; exit 1; }
 	@mkdir -p $(@D)
 	@parameters=""; set -- $(SYNTH_PARAMETERS); \
 	while [ $$# -ge 2 ]; do parameters="$$parameters -G $$1=$$2"; shift 2; done; \
 	$(SYNTH_EXE) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) --ignore-assertions \
 	  $(addprefix -I ,$(RTL_INCLUDES)) $$parameters \
-	  --findings $@.found -o $@ $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  --findings $@.found -o $@ $(EQUIV_RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(EQUIV_DIR)/reference.log >&2; exit 1; }
 
 $(EQUIV_DIR)/eq.yaml: $(EQUIV_JOB) tools/equiv.mk
