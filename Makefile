@@ -6,7 +6,7 @@ BUILD       ?= build
 TOOLS_MK    ?= tools/tools.mk
 PNR_DIR     := $(BUILD)/pnr
 PNR_THREADS ?= 8
-STAMPS      := $(PNR_DIR)/stamps
+STAMPS      := $(BUILD)/pnr/stamps
 OPENROAD    ?= openroad
 
 all: pnr
@@ -369,6 +369,7 @@ ci: model-check unit-tests xcheck
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-selftest
 	$(MAKE) route-check route-check-selftest
 	$(MAKE) equiv scan-shift
+	$(MAKE) eco1-ci
 
 # The README's layout picture: routed cells coloured by unit, wires hidden,
 # at full size and as the README copy
@@ -385,6 +386,7 @@ signoff: ci
 	$(MAKE) target-checks target-selftests clock-report power-reports power-reports-selftest
 	$(MAKE) handoff handoff-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) eco1-signoff
 
 # =============================================================================
 # Housekeeping

@@ -142,9 +142,12 @@ except = [
   "u_reg_port._0642_",
   "u_reg_port._0645_",
   "u_reg_port._0650_",
+  "u_reg_port._0651_",
+  "u_reg_port._0652_",
   "u_reg_port._0653_",
   "u_reg_port._0654_",
   "u_reg_port._0655_",
+  "u_reg_port._0656_",
 ]
 reason = "the gates listed drove only the read data bits whose cones the ECO replaced, so the cones stage removes them; every other start cell keeps its place"
 
@@ -190,7 +193,7 @@ fails = "bench"
 # A new flop taken out of its scan chain in the final netlist
 [[fault]]
 name    = "new_flop_off_chain"
-build   = "python3 tests/faults/eco1_unchain_flop.py build/eco1/pnr/final.v build/eco1/pnr/new_cells_15_repair.txt"
+build   = "python3 tests/faults/eco1_unchain_flop.py build/eco1/pnr/final.v build/eco1/pnr/new_cells_15_repair.txt build/eco1/pnr/scan_chains.txt"
 command = "rm -rf build/faults/eco1_scan && make scan-shift -o build/eco1/pnr/final.v LAYOUT_NETLIST=build/eco1/pnr/final.v LAYOUT_CHAINS=build/eco1/pnr/scan_chains.txt SCAN_DIR=build/faults/eco1_scan"
 says    = "SCAN SHIFT FAIL"
 needs   = ["build/eco1/pnr/final.v", "build/eco1/pnr/scan_chains.txt", "build/eco1/pnr/new_cells_15_repair.txt"]

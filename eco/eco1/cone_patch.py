@@ -36,6 +36,7 @@ import argparse
 import gzip
 import hashlib
 import numpy
+import subprocess
 import re
 import sys
 from collections import defaultdict
@@ -74,6 +75,9 @@ def read_lef_pins(paths):
     return directions
 
 
+FUNCTION_TEXT = defaultdict(dict)
+
+
 def read_liberty_functions(paths):
     """Output functions of combinational cells, as Python expressions."""
     functions = defaultdict(dict)
@@ -98,6 +102,7 @@ def read_liberty_functions(paths):
                 match = function_pattern.match(line)
                 if match and cell and pin:
                     text = match.group(1).strip()
+                    FUNCTION_TEXT[cell][pin] = text
                     expression = re.sub(r'\b([A-Za-z_][A-Za-z0-9_]*)\b', r'v["\1"]', text)
                     expression = expression.replace('!', '~').replace('*', '&').replace('+', '|')
                     if text == '1':
@@ -289,6 +294,135 @@ def clock_source(netlist, cell):
     return ('deep', net)
 
 
+# -----------------------------------------------------------------------------
+# Proofs with an SMT solver
+# -----------------------------------------------------------------------------
+
+def smt_of_function(text, inputs):
+    """Liberty function text as an SMT-LIB term over INPUTS (pin -> term)."""
+    tokens = re.findall(r'[A-Za-z_][A-Za-z0-9_]*|[!*+()]|[01]', text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == '!':
+            return f'(not {primary()})'
+        if token == '(':
+            term = disjunction()
+            take()
+            return term
+        if token == '1':
+            return 'true'
+        if token == '0':
+            return 'false'
+        return inputs[token]
+
+    def conjunction():
+        terms = [primary()]
+        while peek() == '*' or (peek() not in (None, '+', ')')):
+            if peek() == '*':
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else '(and ' + ' '.join(terms) + ')'
+
+    def disjunction():
+        terms = [conjunction()]
+        while peek() == '+':
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else '(or ' + ' '.join(terms) + ')'
+
+    return disjunction()
+
+
+class Prover:
+    """Proves a net of one netlist equal to a net of another, with the
+    register outputs and input ports of both taken as the same variables."""
+
+    def __init__(self, first, second, holds, limit=4000):
+        self.netlists = (first, second)
+        self.holds = holds
+        self.limit = limit
+        self.proofs = 0
+
+    def cone(self, side, net, lines, leaves):
+        netlist = self.netlists[side]
+        names = {}
+        stack = [net]
+        order = []
+        while stack:
+            top = stack[-1]
+            if top in names:
+                stack.pop()
+                continue
+            if top in ("1'b0", "1'b1"):
+                names[top] = 'true' if top == "1'b1" else 'false'
+                stack.pop()
+                continue
+            if top in self.holds:
+                names[top] = 'true' if self.holds[top] else 'false'
+                stack.pop()
+                continue
+            leaf = None
+            if top in netlist.inputs:
+                leaf = 'port:' + top
+            elif top not in netlist.driver:
+                leaf = f'undriven{side}:' + top
+            else:
+                cell, pin = netlist.driver[top]
+                if netlist.is_sequential(cell) or netlist.masters[cell] not in FUNCTION_TEXT:
+                    leaf = f'reg:{cell}/{pin}'
+            if leaf is not None:
+                variable = 'v' + hashlib.sha1(leaf.encode()).hexdigest()[:16]
+                leaves.add(variable)
+                names[top] = variable
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[top]
+            inputs = netlist.inputs_of(cell)
+            missing = [input_net for _, input_net in inputs if input_net not in names]
+            if missing:
+                stack.extend(missing)
+                continue
+            order.append(top)
+            if len(order) > self.limit:
+                return None
+            term = smt_of_function(FUNCTION_TEXT[netlist.masters[cell]][pin],
+                                   {input_pin: names[input_net] for input_pin, input_net in inputs})
+            name = f'n{side}_{len(lines)}'
+            lines.append(f'(define-fun {name} () Bool {term})')
+            names[top] = name
+            stack.pop()
+        return names[net]
+
+    def equal(self, first_net, second_net):
+        """True if proved equal, False if a difference exists, None if the
+        cones are too large to try."""
+        lines = []
+        leaves = set()
+        first = self.cone(0, first_net, lines, leaves)
+        second = self.cone(1, second_net, lines, leaves)
+        if first is None or second is None:
+            return None
+        text = [f'(declare-const {leaf} Bool)' for leaf in sorted(leaves)] + lines
+        text += [f'(assert (not (= {first} {second})))', '(check-sat)']
+        result = subprocess.run(['z3', '-in', '-T:60'], input='\n'.join(text), capture_output=True, text=True)
+        self.proofs += 1
+        answer = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ''
+        if answer == 'unsat':
+            return True
+        if answer == 'sat':
+            return False
+        sys.exit(f'cone_patch: the solver gave no answer ({answer or result.stderr.strip()})')
+
+
 def rename_cells(netlist, mapping):
     """Cells renamed at once, as MAPPING gives."""
     netlist.masters = {mapping.get(name, name): master for name, master in netlist.masters.items()}
@@ -342,6 +476,8 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--skip-port', action='append', default=[], help='output ports left out, such as scan_out*')
     parser.add_argument('--hold', action='append', default=[], help='PORT=VALUE held in the comparison, such as scan_en=0')
+    parser.add_argument('--prove', action='append', default=[],
+                        help='cell name prefix of a changed unit, whose equal-looking inputs are proved')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--prefix', default='eco1')
@@ -358,6 +494,8 @@ def main():
         holds[port] = int(value)
     new_sim = Simulator(new, functions, holds)
     layout_sim = Simulator(layout, functions, holds)
+    prover = Prover(new, layout, holds)
+    proved = 0
 
     def skipped(port):
         return any(re.fullmatch(pattern.replace('*', '.*').replace('[', r'\[').replace(']', r'\]'), port)
@@ -380,6 +518,11 @@ def main():
             layout_net = layout.pins[cell].get(pin)
             if layout_net is None or layout_sim.value(layout_net) != new_sim.value(net):
                 changed.append((cell, pin, net))
+            elif any(cell.startswith(prefix) for prefix in args.prove):
+                # random words miss rare decodes, such as one register address
+                proved += 1
+                if prover.equal(net, layout_net) is not True:
+                    changed.append((cell, pin, net))
     for port in sorted(new.outputs):
         if skipped(port):
             continue
@@ -437,9 +580,10 @@ def main():
         word = new_sim.value(net)
         if word in existing and word not in (0, MASK):
             cell, pin = existing[word]
-            made[net] = f'old:{cell}/{pin}'
-            reused.add(cell)
-            return made[net]
+            if prover.equal(net, layout.pins[cell][pin]) is True:
+                made[net] = f'old:{cell}/{pin}'
+                reused.add(cell)
+                return made[net]
         inputs = new.inputs_of(driver_cell)
         if new.masters[driver_cell].startswith('BUF') and len(inputs) == 1:
             made[net] = resolve(inputs[0][1])
@@ -511,6 +655,7 @@ def main():
         handle.write(f'clock gates matched by their registers {len(renamed)}\n')
         for gate, match in sorted(renamed.items()):
             handle.write(f'  {gate} is {match}\n')
+        handle.write(f'inputs proved by the solver {proved}, proofs in all {prover.proofs}\n')
         handle.write(f'cells to create {counter["cell"]}, start cells reused {len(reused)}\n')
     print(f'cone_patch: {len(new_cells)} new registers, {len(changed)} changed sinks, '
           f'{counter["cell"]} cells to create, {len(vanished)} registers missing, '

@@ -117,14 +117,14 @@ while {[gets $handle line] >= 0} {
             if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
                 error "cones: no scan flop for $master_name ($name)"
             }
-            odb::dbInst_create $block [find_master $scan_cell_prefix$drive$suffix] $name
-            lappend new_names $name
+            set inst [odb::dbInst_create $block [find_master $scan_cell_prefix$drive$suffix] [db_name $name]]
+            lappend new_names [$inst getName]
         }
         gate {
             lassign $words - name master_name
-            odb::dbInst_create $block [find_master $master_name] $name
+            set inst [odb::dbInst_create $block [find_master $master_name] [db_name $name]]
             dict set gate_siblings $name [lrange $words 3 end]
-            lappend new_names $name
+            lappend new_names [$inst getName]
         }
         net {
             odb::dbNet_create $block [lindex $words 1]

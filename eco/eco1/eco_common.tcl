@@ -56,6 +56,15 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The database keeps brackets inside a cell's name escaped, as the netlist
+# reader stored the start cells, so that timing reads them as one name
+proc db_name {name} {
+    if {[string first "\\" $name] >= 0} {
+        return $name
+    }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # Start cells stay where they are while the new ones are legalized
 proc lock_start_cells {new_names} {
     set block [ord::get_db_block]
