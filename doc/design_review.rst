@@ -266,3 +266,64 @@ Findings that the table marks open are listed in the README.
      - The path budget note overstated what the offset meets.
      - Fixed in the note.
      - specification, Table 10
+
+3. Release 1.1
+==============
+
+The per-pass saturation flags of release 1.1 (specification, section 14)
+change the sequencer's attribution of flags and widen the done crossing.
+Both were reviewed by a reviewer who had no part in the change and had only
+the requirements, the specification, the interface and the change itself
+(the RTL patch and its description). The reviewer worked the shortest
+passes of every length, back-to-back batches with the back slot busy and
+free, stalls, framing errors, each reset alone, a W1C clear in the cycle
+of the setting done event and the done bus hold time through the RTL cycle
+by cycle, and ran a monitor that checked every flag against the pass and
+batch of its butterfly (about 13,000 flags on one and two lanes, none
+wrong; the same monitor failed on a switch delay of 2). Table 3 gives the
+findings.
+
+.. list-table:: Table 3. Review findings on release 1.1
+   :header-rows: 1
+   :widths: 6 9 33 33 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - medium
+     - Four-state start-up: the pass number of arriving flags has no reset,
+       and the flag vector was formed by shifting the lane's flag by it, so
+       before the first pass's number is loaded the vector is unknown even
+       when no flag is set. One clean batch after reset read OVERFLOW_PASS
+       as ``xxxxxx`` in four-state simulation. Two-state simulation and the
+       netlist cannot show it.
+     - The vector is the lane's flag ANDed with a one-hot of the pass
+       number, the same function in two states, so the netlist and the ECO
+       did not change.
+     - four-state reset run on the 1.1 sources (``make eco1-xcheck``),
+       which now reads OVERFLOW_PASS after each batch: 6 unknowns before
+       the fix, none after
+   * - V2
+     - low
+     - A core reset alone that falls while the register side takes a done
+       event: the core clears the held bus asynchronously to the capturing
+       ``reg_clk`` edge, so STATUS.OVERFLOW and the OVERFLOW_PASS bits of
+       that event can be taken from either side of the clear and disagree.
+       The cause is in 1.0; the rule that OVERFLOW equals the OR of the
+       bits is new in 1.1.
+     - No RTL change: the transfer is lost to the reset in 1.0 as well. The
+       interface states the outcome (Table 4, core reset as a done event is
+       taken).
+     - not testable in RTL simulation, which has no delays; listed in the
+       README
+
+The reviewer also noted that the description placed the bank input
+register one edge early (the flag times it gave were right), that
+``back_pass_overflow`` has a hold branch although the description said the
+new registers had none (synthesis gave it no clock gate, and the ECO's
+comparison found no clock change), and that section 8.3 of the
+specification did not yet list the per-pass flags on the done bus. The
+last was fixed.
