@@ -232,3 +232,34 @@ These were not verified, or only in part:
 - The block inside a chip: flat timing of chip and block together, and the
   chip's IR drop.
 - The remaining items of the README's list of open items and weaknesses.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the register OVERFLOW_PASS and reads ID 0x46465402 (the
+interface specification, section 3.2). It was made as an ECO on the routed
+1.0 database, so the die, the pins, their layers and places, the supply
+straps, the keep-out and every 1.0 cell's place are unchanged. The chip
+takes 1.1 by replacing the views of Table 1 with those of 1.1, which
+``make eco1-handoff`` builds into build/eco1/handoff. The LEF and both
+Liberty views are committed in views/eco1. No pin, floorplan or routing of
+the chip changes.
+
+Table 6 gives what differs for the chip.
+
+.. table:: Table 6. Views of 1.1 against 1.0
+
+   ==========================  ==============================================
+   Item                        1.1 against 1.0
+   ==========================  ==============================================
+   LEF abstract                pins and size equal (``make eco1-lef-pins``)
+   Liberty at SS and FF        new build; area and leakage equal, port arcs
+                               within the readback tolerance of section 3.3
+   netlists, SPEF, GDS         new build from the ECO database
+   SDC                         rebuilt from the same constraints
+   scan chains                 979 to 980 flops; chain 7 still starts with
+                               the ``reg_clk`` flops and crosses once
+   ==========================  ==============================================
+
+Firmware that reads ID can tell the releases apart; a 1.0 block reads 0 at
+0x0018.

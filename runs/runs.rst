@@ -58,6 +58,13 @@ are estimates. Runs marked with a record have a page in this folder.
    r37  5f5e26f   sign-off       +13.2     0         +6.4   47        0    63.3%  85,097  r37
    r38  5f5e26f*  ECO and GDS    +13.2     0         +12.2  47        0    63.4%  85,097  r37
    r39  0d3189a   release        +13.2     0         +6.4   47        0    63.3%  85,097  r39
+   r40  ee933a3*  ECO fill       +13.2     0         +6.4   --        0    63.3%  +5      r45
+   r41  ee933a3*  ECO route      -131.4    -4,431.5  +4.1   --        0    63.3%  +263    r45
+   r42  ee933a3*  ECO route      -53.4     -216.6    +3.5   --        0    63.3%  +217    r45
+   r43  9512e4c*  ECO slack      +13.3     0         +6.4   --        0    63.3%  +226    r45
+   r44  9512e4c*  ECO sign-off   +13.3     0         +7.6   --        0    63.3%  +270    r45
+   r45  945d729   ECO sign-off   +13.3     0         +7.7   --        0    63.3%  +274    r45
+   r46  b526a47   release        +13.3     0         +7.7   47        0    63.3%  +274    r46
    ===  ========  =============  ========  ========  =====  ========  ===  =====  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -68,3 +75,9 @@ clock offset check, and its figures are in its record where they decided
 something. A commit marked * had the control RTL not yet
 committed: r01 and r02 ran on the RTL that a0474e9 then committed, which
 differs from it in names only.
+
+Runs r40 to r46 are the release 1.1 ECO on the routed database of r37
+(the 1.0 layout, rebuilt from 0d3189a and later commits with the same
+DEF). For them Cells gives the cells that the ECO added, and Area the
+routed utilization by the project's floorplan check. r46 rebuilt 1.0 and
+the ECO from a clean checkout and ran both sign-off configurations.
