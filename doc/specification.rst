@@ -666,9 +666,12 @@ netlist is compared with the same pin of the routed 1.0 netlist by
 simulation on random words, drawn at several densities of ones so that
 address decoders are exercised too. Inputs that differ, and those of new
 registers, are rebuilt: a net whose words the routed netlist already
-carries is taken from there, and the rest of the cone is copied. Gates that
+carries is taken from there, and the rest of the cone is copied. Random
+words seldom reach one register address with a read in flight, so the
+inputs of the units that the patches change, and every net taken over from
+the routed netlist, are also proved equal with an SMT solver. Gates that
 then drive nothing are swept. Equivalence of the finished layout with the
-patched RTL proves what the words suggest.
+patched RTL proves the rest.
 
 The stages run on the routed 1.0 database, each saving its own: the cones
 (12_cones), placement of the new cells with every start cell locked
