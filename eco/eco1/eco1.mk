@@ -178,11 +178,12 @@ eco1-xcheck: eco1-sources
 	$(MAKE) -f scripts/xcheck/Makefile xcheck RTL_DIR=$(abspath $(ECO1_SRC)/rtl) \
 	  BUILD=$(abspath $(ECO1_DIR)) CASES=$(abspath $(ECO1_SRC)/tests/cases)
 
-eco1-checks: eco1-route-check eco1-equiv eco1-scan-shift eco1-clock-report
+eco1-checks: eco1-route-check eco1-equiv eco1-scan-shift
 
 # The ECO in CI: its lock, design and bench, the layout through detailed
-# routing and fill, and the equivalence of its netlist
-eco1-ci: eco1-model-check eco1-unit-tests eco1-xcheck
+# routing and fill with its router and floorplan checks, the equivalence of
+# its netlist and the scan shift
+eco1-ci: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff/function
 	$(MAKE) eco1-checks
 
@@ -195,7 +196,7 @@ eco1-targets: eco1
 
 # Everything of the ECO at sign-off: its own checks, the views, the sign-off
 # command on the ECO configuration
-eco1-signoff: eco1-ci eco1-targets eco1-lef-pins
+eco1-signoff: eco1-ci eco1-model-check eco1-unit-tests eco1-xcheck eco1-clock-report eco1-targets eco1-lef-pins
 	@$(MAKE) --no-print-directory $(ECO1_LAYOUT) hold-buffers lockup-report
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
