@@ -28,7 +28,7 @@ FORCE:
 
 include $(TOOLS_MK)
 
-.PHONY: record-paths lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
+.PHONY: record-paths lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -211,6 +211,56 @@ clock-report-selftest: $(PNR_DIR)/$(CLOCK_STAGE).odb
 	  echo "selftest: clock report failed as it must on a bar of 1 ps:" \
 	       "$$(grep -h -m 1 'FAIL' $(PNR_DIR)/logs/clock_report_selftest.log)"; \
 	fi
+
+# SRAM clock offset on the extracted wires of one stage: X at FF from the
+# earliest bank register, X_SS at SS from the latest. The lower bound is the
+# clock tree stage's own stop, since the north row cannot reach the 33 ps of
+# the hold bound and keeps hold cells instead.
+SRAM_OFFSET_STAGE  ?= $(ROUTED_STAGE)
+SRAM_OFFSET_OUT    ?= $(PNR_DIR)
+SRAM_OFFSET_FF_MIN ?= $(shell sed -n 's/^set sram_offset_floor *//p' flow/settings.tcl)
+SRAM_OFFSET_FF_MAX ?= 173
+SRAM_OFFSET_SS_MAX ?= 528
+
+sram_offset_table  = $(SRAM_OFFSET_OUT)/reports/$(SRAM_OFFSET_STAGE)_sram_offset_$(1).txt
+SRAM_OFFSET_TABLES = $(call sram_offset_table,fast) $(call sram_offset_table,slow)
+SRAM_OFFSET_BOUNDS = SRAM_OFFSET_FF_MIN=$(SRAM_OFFSET_FF_MIN) SRAM_OFFSET_FF_MAX=$(SRAM_OFFSET_FF_MAX) \
+                     SRAM_OFFSET_SS_MAX=$(SRAM_OFFSET_SS_MAX)
+
+# One session a corner
+$(call sram_offset_table,%): $(PNR_DIR)/$(SRAM_OFFSET_STAGE).odb scripts/sram_clock_offset.tcl $(SYNTH_SDC) FORCE
+	@mkdir -p $(SRAM_OFFSET_OUT)/logs $(SRAM_OFFSET_OUT)/reports
+	@SRAM_OFFSET_STAGE=$(SRAM_OFFSET_STAGE) SRAM_OFFSET_CORNER=$* SRAM_OFFSET_TABLE=$@ \
+	  PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(SYNTH_SDC) \
+	  $(PNR_EXE) -exit scripts/sram_clock_offset.tcl \
+	  > $(SRAM_OFFSET_OUT)/logs/sram_offset_$(SRAM_OFFSET_STAGE)_$*.log 2>&1 \
+	  || { grep -h '^FAIL' $(SRAM_OFFSET_OUT)/logs/sram_offset_$(SRAM_OFFSET_STAGE)_$*.log \
+	       || tail -n 20 $(SRAM_OFFSET_OUT)/logs/sram_offset_$(SRAM_OFFSET_STAGE)_$*.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+sram-clock-offset: $(SRAM_OFFSET_TABLES)
+	@$(SRAM_OFFSET_BOUNDS) tclsh scripts/sram_clock_offset_check.tcl $(SRAM_OFFSET_TABLES) \
+	  > $(SRAM_OFFSET_OUT)/reports/$(SRAM_OFFSET_STAGE)_sram_offset.txt; \
+	  status=$$?; cat $(SRAM_OFFSET_OUT)/reports/$(SRAM_OFFSET_STAGE)_sram_offset.txt; exit $$status
+
+# The check must fail on a floor that no SRAM reaches, and on a table that
+# has lost a line
+sram-clock-offset-selftest: $(SRAM_OFFSET_TABLES)
+	@mkdir -p $(SRAM_OFFSET_OUT)/selftest
+	@if $(SRAM_OFFSET_BOUNDS) SRAM_OFFSET_FF_MIN=500 tclsh scripts/sram_clock_offset_check.tcl $(SRAM_OFFSET_TABLES) \
+	    > $(SRAM_OFFSET_OUT)/selftest/sram_offset_floor.log 2>&1; then \
+	  echo "selftest: SRAM clock offset check passed a floor of 500 ps"; exit 1; fi
+	@grep -q '^FAIL  offset at FF at least 500.0 ps' $(SRAM_OFFSET_OUT)/selftest/sram_offset_floor.log \
+	  || { echo "selftest: SRAM clock offset check did not judge the floor"; \
+	       cat $(SRAM_OFFSET_OUT)/selftest/sram_offset_floor.log; exit 1; }
+	@echo "selftest: SRAM clock offset check failed as it must on a floor of 500 ps:" \
+	  "$$(grep -h -m 1 '^FAIL' $(SRAM_OFFSET_OUT)/selftest/sram_offset_floor.log)"
+	@sed '0,/^sram /{/^sram /d}' $(call sram_offset_table,fast) > $(SRAM_OFFSET_OUT)/selftest/sram_offset_fast.txt
+	@if $(SRAM_OFFSET_BOUNDS) tclsh scripts/sram_clock_offset_check.tcl $(SRAM_OFFSET_OUT)/selftest/sram_offset_fast.txt \
+	    $(call sram_offset_table,slow) > $(SRAM_OFFSET_OUT)/selftest/sram_offset_lost.log 2>&1; then \
+	  echo "selftest: SRAM clock offset check passed a table with a lost line"; exit 1; fi
+	@echo "selftest: SRAM clock offset check failed as it must on a table with a lost line:" \
+	  "$$(grep -h -m 1 '^FAIL' $(SRAM_OFFSET_OUT)/selftest/sram_offset_lost.log)"
 
 # Shift-mode timing into and out of the scan lockup latch, at FF and SS
 lockup-report: $(PNR_DIR)/$(ROUTED_STAGE).odb
