@@ -366,6 +366,7 @@ include scripts/targets/checks.mk
 include scripts/power/reports.mk
 include flow/handoff/handoff.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 
 SIGNOFF_CONFIG := signoff/fft_engine.toml
 SIGNOFF_JOBS   ?= 6
@@ -420,6 +421,7 @@ ci: model-check unit-tests xcheck
 	$(MAKE) route-check route-check-selftest
 	$(MAKE) equiv scan-shift
 	$(MAKE) eco1-ci
+	$(MAKE) eco2-ci
 
 # The README's layout picture: routed cells coloured by unit, wires hidden,
 # at full size and as the README copy
@@ -437,6 +439,8 @@ signoff: ci
 	$(MAKE) handoff handoff-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) eco1-signoff
+	$(MAKE) eco2-signoff
+	$(MAKE) scan-capture-releases
 
 # =============================================================================
 # Housekeeping

@@ -216,3 +216,10 @@ eco1-paths: eco1
 	  ECO_REPORT=$(ECO1_DIR)/cone_report.txt $(PNR_EXE) -exit scripts/records/eco_paths.tcl \
 	  > $(ECO1_PNR)/reports/eco_paths.txt 2>&1 || { tail -n 20 $(ECO1_PNR)/reports/eco_paths.txt; exit 1; }
 	@sed -n '/^# [0-9]* data pins/,$$p' $(ECO1_PNR)/reports/eco_paths.txt | grep -v '^\[' 
+
+# Scan capture of the 1.1 netlist against the patched RTL
+.PHONY: eco1-scan-capture
+eco1-scan-capture: eco1
+	@$(MAKE) --no-print-directory $(ECO1_LAYOUT) SCAN_CAPTURE_DIR=$(ECO1_DIR)/scan_capture \
+	  SCAN_CAPTURE_RTL="$(ECO1_RTL)" SCAN_CAPTURE_REGISTERS=$(ECO1_SYNTH_DIR)/reports/registers.tsv \
+	  scan-capture scan-capture-selftest

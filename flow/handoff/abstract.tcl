@@ -157,6 +157,9 @@ foreach layer $keepout_layer_names {
 # obstruction over the die on each layer in use. The keep-out stays open on
 # every layer where the block has nothing inside it. Nothing of this session
 # is saved.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst

@@ -52,6 +52,8 @@ CATEGORIES = [
     ("hold",       "hold buffers",                0xb4b4b4, r"^hold\d"),
     ("repair",     "repair, port, scan buffers",  0x7a7a7a,
      r"^(rebuffer|remap|input|output|load_slew|split|wire|max_length|scan_enable_buffer|scan_lockup)"),
+    ("eco1",       "cells of the 1.1 ECO",        0x00a0a0, r"^eco1_"),
+    ("spare",      "spare cells and ties (boxed)", 0xff2020, r"^spare_"),
     ("other",      "other cells",                 0xff8080, r"."),
 ]
 FILL_COLOUR = 0xe9e9e9
@@ -163,6 +165,7 @@ def classify(design, sizes, blocks):
     patterns = [(key, re.compile(pattern)) for key, _, _, pattern in CATEGORIES]
     boxes = {key: [] for key, _, _, _ in CATEGORIES}
     boxes["fill"] = []
+    boxes["clusters"] = {}
     srams = []
     unknown = sorted({master for _, master, _, _, _ in design["components"] if master not in sizes})
     if unknown:
@@ -181,6 +184,9 @@ def classify(design, sizes, blocks):
         else:
             key = next(key for key, pattern in patterns if pattern.search(name))
             boxes[key].append(box)
+            if key == "spare":
+                cluster = ESCAPE.sub(r"\1", name).split("_")[1]
+                boxes["clusters"][cluster] = boxes["clusters"].get(cluster, db.Box()) + box
             if key == "other" and len(boxes[key]) <= 5:
                 print(f"layout_units: unclassified cell {name} ({master})", file=sys.stderr)
     return boxes, srams
@@ -294,6 +300,12 @@ def render(design, boxes, srams, run, width, output):
     reset_shapes = new_layer(0x000000, 0x000000, 1, 2)
     for box in boxes["resets"]:
         reset_shapes.insert(box.enlarged(round(0.4 * text_size)))
+
+    # Spare clusters likewise, each boxed around its cells
+    if boxes["clusters"]:
+        cluster_shapes = new_layer(0xff2020, 0xff2020, 1, 2)
+        for box in boxes["clusters"].values():
+            cluster_shapes.insert(box.enlarged(round(0.4 * text_size)))
 
     text_shapes = new_layer(0x000000, 0x000000)
 
