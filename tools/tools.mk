@@ -90,13 +90,15 @@ SYNTH_ENV = \
 # Synthesis reads the functional constraints and the files they source
 SYNTH_SDC_FILES ?= $(SDC_FUNC) $(addprefix $(dir $(SDC_FUNC)),$(shell sed -n 's|^source \$$sdc_dir/||p' $(SDC_FUNC)))
 
-# The settings passed to synthesis, rewritten only when they change
+# The settings passed to synthesis, rewritten only when they change. The
+# comparison is made as the makefiles are read, so that make -n lists
+# synthesis only for changed settings and writes nothing.
 SYNTH_SETTINGS  ?= $(SYNTH_DIR)/settings.txt
+SYNTH_CHANGED   := $(shell printf '%s\n' $(SYNTH_ENV) | cmp -s - $(SYNTH_SETTINGS) || echo changed)
 
-$(SYNTH_SETTINGS): FORCE
+$(SYNTH_SETTINGS): $(if $(SYNTH_CHANGED),FORCE)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(SYNTH_ENV) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@printf '%s\n' $(SYNTH_ENV) > $@
 
 # Each input counts by its content stamp, so a restored build folder is not
 # synthesized again for a fresh checkout alone. A warning on the constraints
@@ -112,11 +114,12 @@ $(SYNTH_NETLIST): $(foreach file,$(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl
 	  || { rm -f $@; echo "tools.mk: the constraints did not read cleanly" >&2; exit 1; }
 	@grep -h -E 'FLOW-040|Elapsed \(wall|Maximum resident' $(SYNTH_LOG)
 
-# The layout reads the flow constraints, which cover both modes.
+# The layout reads the flow constraints, which cover both modes. The path
+# is relative to the checkout, so that a checkout elsewhere writes the same.
 $(SYNTH_SDC): FORCE
-	@mkdir -p $(@D)
-	@printf 'source %s\n' $(abspath $(SDC_FLOW)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@printf 'source %s\n' $(SDC_FLOW) > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(SYNTH_UNITS): $(SYNTH_NETLIST) scripts/count_cells.py
 	python3 scripts/count_cells.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM $(SYNTH_NETLIST) > $@ \
