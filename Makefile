@@ -9,6 +9,9 @@ PNR_THREADS ?= 8
 STAMPS      := $(BUILD)/pnr/stamps
 OPENROAD    ?= openroad
 
+# Last stage of a routed layout: the 1.0 flow's, or an ECO's
+ROUTED_STAGE ?= 11_eco
+
 all: pnr
 
 # =============================================================================
@@ -19,10 +22,20 @@ all: pnr
 # rerun on changed content and never on a newer date alone.
 stamp = $(STAMPS)/$(1).md5
 
+# Stamp lines start with + so that make -n runs them too and compares content
+# as a real run does. A dry run would otherwise take every stamp as rewritten
+# and list every stage. A file that the dry run would make first may be
+# missing, and its stamp is then left alone.
+dry_run = $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))
+
 $(STAMPS)/%.md5: % FORCE
-	@mkdir -p $(@D)
-	@md5sum < $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	+@mkdir -p $(@D); \
+	if test -f $<; then \
+	  md5sum < $< | cut -d' ' -f1 > $@.new; \
+	  if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi; \
+	elif test -z "$(dry_run)"; then \
+	  echo "$< is missing"; exit 1; \
+	fi
 
 FORCE:
 
@@ -30,7 +43,12 @@ include $(TOOLS_MK)
 
 .PHONY: record-paths lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# Stamps must not be intermediate, because make looks through an intermediate
+# stamp, finds FORCE behind it and runs the step above it again. Declaring
+# every target secondary has that effect on the stamps that make first meets
+# behind a missing target, such as those of a new ECO.
+.NOTINTERMEDIATE: $(STAMPS)/%.md5
 
 # =============================================================================
 # Layout stages
@@ -38,9 +56,10 @@ include $(TOOLS_MK)
 
 FLOW_COMMON := $(call stamp,flow/common.tcl) $(call stamp,flow/settings.tcl)
 
-# The flow constraints source the mode files, so each of those counts too;
-# timing first steers the layout at global placement
-SDC_STAMPS  := $(call stamp,$(SYNTH_SDC)) $(foreach file,$(SDC_FILES),$(call stamp,$(file)))
+# The flow constraints source the mode files, so each of those counts;
+# timing first steers the layout at global placement. The constraints file
+# of the layout only names the flow constraints, so it has no stamp.
+SDC_STAMPS  := $(foreach file,$(SDC_FILES),$(call stamp,$(file)))
 
 define run_stage
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
@@ -55,7 +74,7 @@ define run_stage
 endef
 
 $(PNR_DIR)/1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(FLOW_COMMON) \
-                            $(call stamp,$(SYNTH_NETLIST)) $(call stamp,$(SYNTH_SDC))
+                            $(call stamp,$(SYNTH_NETLIST)) | $(SYNTH_SDC)
 	$(call run_stage,floorplan)
 
 $(PNR_DIR)/2_power_grid.odb: $(call stamp,flow/power_grid.tcl) $(FLOW_COMMON) \
@@ -185,9 +204,6 @@ figures:
 # =============================================================================
 # Clock trees
 # =============================================================================
-
-# Last stage of a routed layout: the 1.0 flow's, or an ECO's
-ROUTED_STAGE ?= 11_eco
 
 # Insertion delay and skew at the port registers of one stage, at each corner
 CLOCK_STAGE ?= $(ROUTED_STAGE)
@@ -359,6 +375,68 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/$(ROUTED_STAGE).odb
 	fi; exit $$status
 
 # =============================================================================
+# Up-to-date check
+# =============================================================================
+
+# The last goal of each release is final for 1.0 and the name of each ECO
+# make include (eco1 for 1.1). After a complete build, a dry run of these must
+# start no layout stage and no synthesis. A stage writes a database, and
+# synthesis writes the netlist of its folder. A rule that has FORCE among its
+# prerequisites only looks and is not counted. The make that synthesizes an
+# ECO is such a rule, and it lists its own steps in the dry run.
+RELEASE_GOALS     = final $(basename $(notdir $(filter eco/%.mk,$(MAKEFILE_LIST))))
+UP_TO_DATE_DIR   := $(BUILD)/up_to_date
+UP_TO_DATE_LOG   := $(UP_TO_DATE_DIR)/dry_run.log
+UP_TO_DATE_STAGE := [.]odb$$|(^|/)synth/$(SYNTH_TOP)[.]v$$
+
+.PHONY: up-to-date up-to-date-selftest
+
+# One dry run of all goals checks each stamp once
+up-to-date:
+	@mkdir -p $(UP_TO_DATE_DIR)
+	@$(MAKE) --no-print-directory -n --trace $(RELEASE_GOALS) > $(UP_TO_DATE_LOG) 2>&1 \
+	  || { tail -n 20 $(UP_TO_DATE_LOG); echo "up-to-date: FAIL, the dry run stopped, see $(UP_TO_DATE_LOG)"; exit 1; }
+	@grep -q "^[^ ]*: update target '$(STAMPS)/.*[.]md5' due to: " $(UP_TO_DATE_LOG) \
+	  || { echo "up-to-date: FAIL, no stamp check found in $(UP_TO_DATE_LOG)"; exit 1; }
+	@first=$$(awk -F "'" -v stage='$(UP_TO_DATE_STAGE)' \
+	    '/^[^ ]*: update target / && $$2 ~ stage && $$3 !~ / FORCE( |$$)/ { sub(/^ due to: /, "", $$3); \
+	     print $$2 " (due to: " substr($$3, 1, 160) ")"; exit }' $(UP_TO_DATE_LOG)) \
+	  || { echo "up-to-date: FAIL, $(UP_TO_DATE_LOG) could not be read"; exit 1; }; \
+	if test -n "$$first"; then echo "up-to-date: FAIL, make $(RELEASE_GOALS) would run $$first"; exit 1; fi
+	@echo "up-to-date: make $(RELEASE_GOALS) runs no layout stage and no synthesis"
+
+# A copy of the sources, with new dates and the build folder linked file by
+# file, must pass. The dry run of final must then fail once a placement script
+# has new content, and once more with an RTL file changed. Stamps are
+# rewritten by renaming, so the copy never writes through a link into the
+# build folder.
+UP_TO_DATE_COPY := $(UP_TO_DATE_DIR)/checkout
+
+up-to-date-selftest:
+	@rm -rf $(UP_TO_DATE_COPY) && mkdir -p $(UP_TO_DATE_COPY)/build
+	@git ls-files --cached --others --exclude-standard | tar cf - -T - | tar xf - -C $(UP_TO_DATE_COPY)
+	@for tree in synth pnr $(filter-out final,$(RELEASE_GOALS)); do \
+	  test ! -d $(BUILD)/$$tree || cp -rs $(abspath $(BUILD))/$$tree $(UP_TO_DATE_COPY)/build/; \
+	done
+	@$(MAKE) --no-print-directory -C $(UP_TO_DATE_COPY) up-to-date > $(UP_TO_DATE_DIR)/selftest_copy.log 2>&1 \
+	  || { cat $(UP_TO_DATE_DIR)/selftest_copy.log; echo "up-to-date-selftest: the check failed on a fresh copy"; exit 1; }
+	@echo "up-to-date-selftest: a fresh copy with new dates passes"
+	@for case in flow/global_place.tcl:5_global_place.odb rtl/addr_gen.sv:synth/$(SYNTH_TOP).v; do \
+	  file=$${case%%:*}; stage=$${case#*:}; \
+	  echo "# changed content" >> $(UP_TO_DATE_COPY)/$$file; \
+	  if $(MAKE) --no-print-directory -C $(UP_TO_DATE_COPY) up-to-date RELEASE_GOALS=final \
+	     > $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log 2>&1; then \
+	    echo "up-to-date-selftest: the check passed with $$file changed"; exit 1; \
+	  fi; \
+	  grep -q "^up-to-date: FAIL, make final would run [^ ]*$$stage " $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log \
+	    || { cat $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log; \
+	         echo "up-to-date-selftest: the check did not name $$stage for $$file"; exit 1; }; \
+	  echo "up-to-date-selftest: failed as it must with $$file changed:"; \
+	  grep -h "^up-to-date: FAIL" $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log | cut -c1-160; \
+	done
+	@rm -rf $(UP_TO_DATE_COPY)
+
+# =============================================================================
 # Project checks, CI and sign-off
 # =============================================================================
 
@@ -422,6 +500,7 @@ ci: model-check unit-tests xcheck
 	$(MAKE) equiv scan-shift
 	$(MAKE) eco1-ci
 	$(MAKE) eco2-ci
+	$(MAKE) up-to-date up-to-date-selftest
 
 # The README's layout picture: routed cells coloured by unit, wires hidden,
 # at full size and as the README copy

@@ -30,7 +30,8 @@ ECO1_RTL       := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 # =============================================================================
 
 # The copy is made afresh and only files whose content changed are replaced,
-# so that stamps downstream see content alone
+# so that stamps downstream see content alone. The list of patches is touched
+# last, so that the copy stands up to date until an input changes.
 $(ECO1_SRC)/patches.txt: $(foreach file,$(ECO1_INPUTS) $(ECO1_PATCHES),$(call stamp,$(file)))
 	@rm -rf $(ECO1_DIR)/src.new && mkdir -p $(ECO1_DIR)/src.new $(ECO1_SRC)
 	@tar cf - $(ECO1_TREES) design.json | tar xf - -C $(ECO1_DIR)/src.new
@@ -41,6 +42,7 @@ $(ECO1_SRC)/patches.txt: $(foreach file,$(ECO1_INPUTS) $(ECO1_PATCHES),$(call st
 	@printf '%s\n' $(ECO1_PATCHES) > $(ECO1_DIR)/src.new/patches.txt
 	@rsync -rc --delete $(ECO1_DIR)/src.new/ $(ECO1_SRC)/
 	@rm -rf $(ECO1_DIR)/src.new
+	@touch $@
 	@echo "eco1: sources patched with $(notdir $(ECO1_PATCHES))"
 
 $(ECO1_RTL): $(ECO1_SRC)/patches.txt ;
