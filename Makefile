@@ -41,7 +41,7 @@ FORCE:
 
 include $(TOOLS_MK)
 
-.PHONY: record-paths lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest clean-pnr FORCE
+.PHONY: record-paths lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest check-spares-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
 
 # Stamps must not be intermediate, because make looks through an intermediate
@@ -315,9 +315,12 @@ CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 CHECK_FLOW   ?= flow/settings.tcl
 CHECK_STAGE  ?= placed
 
+# A spare plan adds the spare cell checks
+CHECK_SPARES ?=
+
 check-floorplan: $(PNR_DIR)/7_placed.odb
 	@CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) \
-	  CHECK_STAGE=$(CHECK_STAGE) PNR_DIR=$(PNR_DIR) \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SPARES=$(CHECK_SPARES) PNR_DIR=$(PNR_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The routed design, with its wires, against the same targets
@@ -325,7 +328,7 @@ ROUTED_DEF ?= $(PNR_DIR)/final.def
 
 check-floorplan-routed: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	@CHECK_DEF=$(ROUTED_DEF) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) \
-	  CHECK_STAGE=routed PNR_DIR=$(PNR_DIR) \
+	  CHECK_STAGE=routed CHECK_SPARES=$(CHECK_SPARES) PNR_DIR=$(PNR_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Each case breaks one rule in a copy of the inputs, and the check must fail on it
@@ -373,6 +376,58 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/$(ROUTED_STAGE).odb
 	  echo "selftest: failed as it must on routed_layers.def:" \
 	       "$$(grep -h '^FAIL' $(SELFTEST)/routed_layers.log | head -n 1)"; \
 	fi; exit $$status
+
+# Each spare case breaks one rule of the plan in a copy of the routed layout,
+# or tightens the reach bounds in a copy of the plan, and must fail that
+# rule's item, which the clean layout passes
+SPARE_SELFTEST := $(PNR_DIR)/spare_selftest
+SPARE_CASES    := clean:spare_cells,spare_clusters,spare_ties,spare_reach_control,spare_reach_all \
+                  keepout:spare_clusters window:spare_clusters floating:spare_ties wired:spare_ties \
+                  removed:spare_cells reach:spare_reach_control,spare_reach_all
+
+check-spares-selftest: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	@test -s "$(CHECK_SPARES)" || { echo "check-spares-selftest: CHECK_SPARES names no spare plan"; exit 1; }
+	@rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)
+	@for case in keepout window floating wired; do cp $(ROUTED_DEF) $(SPARE_SELFTEST)/$$case.def; done
+	@$(PYTHON) tests/faults/eco2_move_spare.py $(SPARE_SELFTEST)/keepout.def
+	@$(PYTHON) tests/faults/eco2_move_spare.py --to aside $(SPARE_SELFTEST)/window.def
+	@$(PYTHON) tests/faults/eco2_float_input.py $(SPARE_SELFTEST)/floating.def
+	@$(PYTHON) tests/faults/eco2_wire_spare.py $(SPARE_SELFTEST)/wired.def
+	@sed -e 's/^set spare_reach_control .*/set spare_reach_control 1.0/' \
+	     -e 's/^set spare_reach_all .*/set spare_reach_all 1.0/' $(CHECK_SPARES) > $(SPARE_SELFTEST)/reach.tcl
+	@prefix=$$(awk '$$1 == "set" && $$2 == "spare_prefix" {print $$3}' $(CHECK_SPARES)); \
+	name=$$(awk -v prefix="$$prefix" 'prefix != "" && $$1 == "-" && index($$2, prefix) == 1 && \
+	  $$3 != "(" && $$3 !~ /^TIE/ {print $$2; exit}' $(ROUTED_DEF)); \
+	test -n "$$name" || { echo "check-spares-selftest: no spare gate in $(ROUTED_DEF)"; exit 1; }; \
+	sed -e "/^ *- $$name /d" -e "s/ ( $$name [A-Z0-9]* )//g" $(ROUTED_DEF) > $(SPARE_SELFTEST)/removed.def; \
+	echo "$$name removed"
+	@status=0; \
+	for case in $(SPARE_CASES); do \
+	  name=$${case%%:*}; items=$${case#*:}; \
+	  def=$(SPARE_SELFTEST)/$$name.def; \
+	  plan=$(CHECK_SPARES); \
+	  case $$name in clean) def=$(ROUTED_DEF) ;; reach) def=$(ROUTED_DEF); plan=$(SPARE_SELFTEST)/reach.tcl ;; esac; \
+	  CHECK_DEF=$$def CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) CHECK_STAGE=routed \
+	    CHECK_SPARES=$$plan PNR_DIR=$(PNR_DIR) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(SPARE_SELFTEST)/$$name.log 2>&1; \
+	  for item in $$(echo $$items | tr , ' '); do \
+	    if [ $$name = clean ]; then \
+	      if grep -q "^PASS  $$item " $(SPARE_SELFTEST)/$$name.log; then \
+	        echo "selftest: $$item passes on the clean layout"; \
+	      else \
+	        echo "selftest: $$item does not pass on the clean layout:" \
+	             "$$(grep -h -m 1 -e "^FAIL  $$item " -e '^FAIL  check could not run' $(SPARE_SELFTEST)/$$name.log)"; \
+	        status=1; \
+	      fi; \
+	    elif grep -q "^FAIL  $$item " $(SPARE_SELFTEST)/$$name.log; then \
+	      echo "selftest: failed as it must on $$name: $$(grep -h -m 1 "^FAIL  $$item " $(SPARE_SELFTEST)/$$name.log)"; \
+	    else \
+	      echo "selftest: $$item did not fail on $$name:" \
+	           "$$(grep -h -m 1 -e "^PASS  $$item " -e '^FAIL  check could not run' $(SPARE_SELFTEST)/$$name.log)"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; exit $$status
 
 # =============================================================================
 # Up-to-date check

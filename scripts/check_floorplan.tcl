@@ -139,6 +139,454 @@ proc routed_segments {path} {
     return $segments
 }
 
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# The plan is generated Tcl, read in a safe interpreter so that it can set
+# nothing in this one
+proc read_spare_plan {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set reader [interp create -safe]
+    if {[catch {$reader eval $text} message]} {
+        interp delete $reader
+        error "$path cannot be read: $message"
+    }
+    set plan [dict create]
+    foreach name {prefix tie_master tie_group window control_units reach_control reach_all clusters} {
+        if {![$reader eval [list info exists spare_$name]]} {
+            interp delete $reader
+            error "$path sets no spare_$name"
+        }
+        dict set plan $name [$reader eval [list set spare_$name]]
+    }
+    dict set plan mix [$reader eval {array get spare_mix}]
+
+    # Spare flops have their clock tied unless the plan puts them on the
+    # clock nets of their functional neighbours
+    dict set plan flop_clock tie
+    if {[$reader eval {info exists spare_flop_clock}]} {
+        dict set plan flop_clock [$reader eval {set spare_flop_clock}]
+    }
+    interp delete $reader
+
+    set clusters [dict get $plan clusters]
+    if {[dict get $plan prefix] eq "" || [llength [dict get $plan window]] != 2 ||
+        ![string is integer -strict [dict get $plan tie_group]] || [dict get $plan tie_group] < 1 ||
+        [llength $clusters] == 0 || [llength $clusters] % 6 != 0} {
+        error "$path has an empty prefix, a bad window or tie group, or a bad cluster list"
+    }
+    if {[dict get $plan flop_clock] ni {tie clock_net}} {
+        error "$path: spare_flop_clock must be tie or clock_net, not [dict get $plan flop_clock]"
+    }
+    foreach {cluster kind x y column row} $clusters {
+        if {![dict exists [dict get $plan mix] $kind] || ![string is double -strict $x] ||
+            ![string is double -strict $y]} {
+            error "$path: cluster $cluster has kind $kind or centre $x $y, which the plan does not define"
+        }
+    }
+    dict for {kind mix} [dict get $plan mix] {
+        if {[llength $mix] == 0 || [llength $mix] % 3 != 0} {
+            error "$path: the mix of $kind is not a list of name, master and count"
+        }
+    }
+    return $plan
+}
+
+proc is_flop_master {name} {
+    return [regexp {^(SDF|DFF|ASYNC_DFF)} $name]
+}
+
+proc is_spare_name {name prefix} {
+    return [expr {$prefix ne "" && [string first $prefix $name] == 0}]
+}
+
+# Planned cells by name: {cluster kind master role tie}, where role is
+# spare or tie and tie is the index of the tie cell that a spare is on
+proc planned_spares {plan} {
+    set prefix [dict get $plan prefix]
+    set group [dict get $plan tie_group]
+    set cells [dict create]
+    foreach {cluster kind x y column row} [dict get $plan clusters] {
+        # Gates fill groups of one tie cell in mix order, and a flop takes
+        # a tie cell of its own and closes the group before it
+        set tie -1
+        set in_group $group
+        foreach {name master count} [dict get $plan mix $kind] {
+            for {set index 0} {$index < $count} {incr index} {
+                if {[is_flop_master $master]} {
+                    incr tie
+                    set in_group $group
+                } else {
+                    if {$in_group == $group} {
+                        incr tie
+                        set in_group 0
+                    }
+                    incr in_group
+                }
+                dict set cells $prefix${cluster}_${name}_$index [list $cluster $kind $master spare $tie]
+            }
+        }
+        for {set index 0} {$index <= $tie} {incr index} {
+            dict set cells $prefix${cluster}_tie$index [list $cluster $kind [dict get $plan tie_master] tie $index]
+        }
+    }
+    return $cells
+}
+
+# A clock net of the function has one driver and clocks a flop that is no
+# spare
+proc functional_clock_net {net prefix} {
+    set drivers 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] in {OUTPUT INOUT} && [$mterm getSigType] ni {POWER GROUND}} {
+            incr drivers
+        } elseif {[$mterm getSigType] eq "CLOCK" && [is_flop_master [[[$iterm getInst] getMaster] getName]] &&
+                  ![is_spare_name [[$iterm getInst] getName] $prefix]} {
+            incr sinks
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            incr drivers
+        }
+    }
+    return [expr {$drivers == 1 && $sinks > 0}]
+}
+
+proc first_few {items} {
+    return [expr {[llength $items] ? " [lrange $items 0 2]" : ""}]
+}
+
+proc spare_checks {block plan keepout} {
+    set dbu [$block getDbUnitsPerMicron]
+    set prefix [dict get $plan prefix]
+    set planned [planned_spares $plan]
+    set centres [dict create]
+    foreach {cluster kind x y column row} [dict get $plan clusters] {
+        dict set centres $cluster [list $kind $x $y]
+    }
+
+    # Cells and masters
+    set found [dict create]
+    set extra {}
+    set wrong_master {}
+    set flops {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![is_spare_name $name $prefix]} {
+            if {[is_flop_master $master]} {
+                lappend flops $inst
+            }
+            continue
+        }
+        if {![dict exists $planned $name]} {
+            lappend extra $name
+            continue
+        }
+        if {$master ne [lindex [dict get $planned $name] 2]} {
+            lappend wrong_master "$name ($master)"
+        }
+        dict set found $name $inst
+    }
+    set missing {}
+    dict for {name cell} $planned {
+        if {![dict exists $found $name]} {
+            lappend missing $name
+        }
+    }
+
+    set counts {}
+    foreach kind [lsort [dict keys [dict get $plan mix]]] {
+        set clusters 0
+        foreach {cluster cluster_kind x y column row} [dict get $plan clusters] {
+            if {$cluster_kind eq $kind} {
+                incr clusters
+            }
+        }
+        foreach role {spare tie} {
+            set planned_count($role) 0
+            set found_count($role) 0
+        }
+        dict for {name cell} $planned {
+            lassign $cell cluster cell_kind master role
+            if {$cell_kind eq $kind} {
+                incr planned_count($role)
+                if {[dict exists $found $name]} {
+                    incr found_count($role)
+                }
+            }
+        }
+        lappend counts "$kind $clusters clusters $found_count(spare) of $planned_count(spare) spares\
+            $found_count(tie) of $planned_count(tie) ties"
+    }
+    report spare_cells [expr {[llength $missing] == 0 && [llength $extra] == 0 && [llength $wrong_master] == 0}] \
+        "[join $counts {, }], [llength $missing] missing[first_few $missing],\
+         [llength $extra] not planned[first_few $extra], [llength $wrong_master] wrong master[first_few $wrong_master]"
+
+    # Windows, keep-out and blockages
+    lassign [dict get $plan window] window_width window_height
+    lassign $keepout kx1 ky1 kx2 ky2
+    set blockages {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set unplaced {}
+    set outside {}
+    set in_keepout {}
+    set blocked {}
+    dict for {name inst} $found {
+        if {![$inst isPlaced]} {
+            lappend unplaced $name
+            continue
+        }
+        lassign [dict get $centres [lindex [dict get $planned $name] 0]] kind cx cy
+        set wx1 [expr {round(($cx - $window_width / 2.0) * $dbu)}]
+        set wy1 [expr {round(($cy - $window_height / 2.0) * $dbu)}]
+        set wx2 [expr {round(($cx + $window_width / 2.0) * $dbu)}]
+        set wy2 [expr {round(($cy + $window_height / 2.0) * $dbu)}]
+        set box [$inst getBBox]
+        if {[$box xMin] < $wx1 || [$box yMin] < $wy1 || [$box xMax] > $wx2 || [$box yMax] > $wy2} {
+            lappend outside $name
+        }
+        if {[$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
+            lappend in_keepout $name
+            continue
+        }
+        foreach blockage $blockages {
+            lassign $blockage bx1 by1 bx2 by2
+            if {[$box xMax] > $bx1 && [$box xMin] < $bx2 && [$box yMax] > $by1 && [$box yMin] < $by2} {
+                lappend blocked $name
+                break
+            }
+        }
+    }
+    report spare_clusters [expr {[dict size $found] > 0 && [llength $missing] == 0 && [llength $unplaced] == 0 &&
+                                 [llength $outside] == 0 && [llength $in_keepout] == 0 && [llength $blocked] == 0}] \
+        "[dict size $found] cells in [format %.2f $window_width] x [format %.2f $window_height] um windows,\
+         [llength $missing] missing, [llength $unplaced] unplaced[first_few $unplaced],\
+         [llength $outside] outside their window[first_few $outside],\
+         [llength $in_keepout] in the keep-out[first_few $in_keepout],\
+         [llength $blocked] under a blockage[first_few $blocked]"
+
+    # Ties
+    set tie_master [dict get $plan tie_master]
+    set clock_rule [dict get $plan flop_clock]
+    set tied 0
+    set clocked 0
+    set floating {}
+    set mistied {}
+    set driven_outputs {}
+    set foreign_loads {}
+    dict for {name inst} $found {
+        lassign [dict get $planned $name] cluster kind master role tie
+        if {$role ne "spare"} {
+            continue
+        }
+        set tie_name $prefix${cluster}_tie$tie
+        set net_name $prefix${cluster}_lo$tie
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin "$name/[$mterm getName]"
+            set net [$iterm getNet]
+            if {[$mterm getIoType] ne "INPUT"} {
+                if {$net ne "NULL"} {
+                    lappend driven_outputs "$pin ([$net getName])"
+                }
+                continue
+            }
+            if {$net eq "NULL"} {
+                lappend floating "$pin (unconnected)"
+                continue
+            }
+            if {$clock_rule eq "clock_net" && [is_flop_master $master] && [$mterm getSigType] eq "CLOCK"} {
+                if {[functional_clock_net $net $prefix]} {
+                    incr clocked
+                } else {
+                    lappend mistied "$pin ([$net getName] clocks no functional flop)"
+                }
+                continue
+            }
+            set drivers {}
+            foreach other [$net getITerms] {
+                if {[[$other getMTerm] getIoType] in {OUTPUT INOUT} &&
+                    [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+                    lappend drivers [[$other getInst] getName]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] in {INPUT INOUT}} {
+                    lappend drivers [$bterm getName]
+                }
+            }
+            if {[llength $drivers] == 0} {
+                lappend floating "$pin ([$net getName] undriven)"
+            } elseif {$drivers ne [list $tie_name] || [$net getName] ne $net_name} {
+                lappend mistied "$pin ([$net getName] from $drivers)"
+            } else {
+                incr tied
+            }
+        }
+    }
+
+    # A tie net carries its tie cell and spare inputs of its own cluster
+    # alone
+    set idle_ties {}
+    dict for {name inst} $found {
+        lassign [dict get $planned $name] cluster kind master role tie
+        if {$role ne "tie"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[$net getName] ne "$prefix${cluster}_lo$tie"} {
+                lappend mistied "$name ([$net getName])"
+            }
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {$other_name eq $name} {
+                    continue
+                }
+                if {![dict exists $planned $other_name] || [lindex [dict get $planned $other_name] 0] ne $cluster ||
+                    [lindex [dict get $planned $other_name] 3] ne "spare" ||
+                    [[$other getMTerm] getIoType] ne "INPUT"} {
+                    lappend foreign_loads "$other_name/[[$other getMTerm] getName] on [$net getName]"
+                } else {
+                    incr loads
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend foreign_loads "port [$bterm getName] on [$net getName]"
+            }
+        }
+        if {$loads == 0} {
+            lappend idle_ties $name
+        }
+    }
+    set clock_detail [expr {$clock_rule eq "clock_net" ? ", $clocked flop clocks on functional clock nets" : ""}]
+    report spare_ties [expr {[dict size $found] > 0 && [llength $missing] == 0 && [llength $floating] == 0 &&
+                             [llength $mistied] == 0 && [llength $driven_outputs] == 0 &&
+                             [llength $foreign_loads] == 0 && [llength $idle_ties] == 0}] \
+        "$tied inputs on their ties$clock_detail, [llength $missing] cells missing,\
+         [llength $floating] floating[first_few $floating],\
+         [llength $mistied] on other nets[first_few $mistied],\
+         [llength $driven_outputs] outputs connected[first_few $driven_outputs],\
+         [llength $foreign_loads] other loads on tie nets[first_few $foreign_loads],\
+         [llength $idle_ties] ties without load[first_few $idle_ties]"
+
+    # Reach from flops to the centroid of each cluster's placed cells
+    foreach cluster [dict keys $centres] {
+        set sum_x($cluster) 0.0
+        set sum_y($cluster) 0.0
+        set placed($cluster) 0
+    }
+    dict for {name inst} $found {
+        if {![$inst isPlaced]} {
+            continue
+        }
+        set cluster [lindex [dict get $planned $name] 0]
+        set box [$inst getBBox]
+        set sum_x($cluster) [expr {$sum_x($cluster) + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y($cluster) [expr {$sum_y($cluster) + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr placed($cluster)
+    }
+    set centroids {}
+    set empty {}
+    foreach cluster [dict keys $centres] {
+        if {$placed($cluster) == 0} {
+            lappend empty $cluster
+            continue
+        }
+        lappend centroids [list $cluster [expr {$sum_x($cluster) / $placed($cluster)}] \
+                               [expr {$sum_y($cluster) / $placed($cluster)}]]
+    }
+
+    # Distances run from a flop's origin, which is where the plan measured
+    # its bounds from
+    set units [dict get $plan control_units]
+    foreach scope {control all} {
+        set worst -1.0
+        set worst_flop ""
+        set worst_cluster ""
+        set count 0
+        foreach inst $flops {
+            set name [$inst getName]
+            if {$scope eq "control"} {
+                set inside 0
+                foreach unit $units {
+                    if {[string first $unit. $name] == 0} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    continue
+                }
+            }
+            incr count
+            if {[llength $centroids] == 0} {
+                continue
+            }
+            lassign [$inst getLocation] fx fy
+            set nearest ""
+            foreach centroid $centroids {
+                lassign $centroid cluster gx gy
+                set distance [expr {abs($fx - $gx) + abs($fy - $gy)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set nearest_cluster $cluster
+                }
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_flop $name
+                set worst_cluster $nearest_cluster
+            }
+        }
+        set bound [dict get $plan reach_$scope]
+        set figure [expr {$worst / $dbu}]
+        set ok [expr {$count > 0 && [llength $empty] == 0 && $worst >= 0 && $figure <= $bound}]
+        if {$worst < 0} {
+            set detail "no cluster has a placed cell, $count flops"
+        } else {
+            set detail [format "%.2f um from %s to %s, bound %s um, %d flops" \
+                            $figure $worst_flop $worst_cluster $bound $count]
+        }
+        report spare_reach_$scope $ok "$detail, [llength $empty] clusters empty[first_few $empty]"
+    }
+
+    # Summary
+    set by_master [dict create]
+    set area 0.0
+    dict for {name inst} $found {
+        set master [$inst getMaster]
+        dict incr by_master [$master getName]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    }
+    set masters {}
+    foreach master [lsort [dict keys $by_master]] {
+        lappend masters "$master [dict get $by_master $master]"
+    }
+    puts [format "NOTE  %-22s %d cells, %.3f um2: %s" spare_summary [dict size $found] $area \
+              [expr {[llength $masters] ? [join $masters {, }] : "none"}]]
+}
+
 proc run_checks {} {
     set settings_file [need_file [need_env CHECK_SETTINGS]]
     set def_file [need_file [need_env CHECK_DEF]]
@@ -146,6 +594,14 @@ proc run_checks {} {
     set stage [need_env CHECK_STAGE]
     if {![info exists ::util_window($stage)]} {
         error "CHECK_STAGE must be one of [array names ::util_window], not $stage"
+    }
+
+    # Spare plan, when one is given
+    set spare_plan {}
+    set spare_prefix ""
+    if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+        set spare_plan [read_spare_plan [need_file $::env(CHECK_SPARES)]]
+        set spare_prefix [dict get $spare_plan prefix]
     }
 
     # Flow settings, as globals
@@ -524,9 +980,10 @@ proc run_checks {} {
             lappend chain_faults "chain $index changes clock $crossings times"
         }
     }
+    # Spare flops join no chain
     set scan_flops 0
     foreach inst $insts {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare_name [$inst getName] $spare_prefix]} {
             incr scan_flops
         }
     }
@@ -539,6 +996,14 @@ proc run_checks {} {
         "[dict size $chains] chains of [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]\
          to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] flops,\
          [llength $chain_faults] faults [lrange $chain_faults 0 2]"
+
+    # =========================================================================
+    # Spare cells
+    # =========================================================================
+
+    if {$spare_plan ne ""} {
+        spare_checks $block $spare_plan $keepout
+    }
 }
 
 if {[catch {run_checks} message]} {
