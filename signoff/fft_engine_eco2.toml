@@ -168,3 +168,34 @@ built     = "build/eco2/handoff/fft_engine.lef"
 [[rebuilt]]
 committed = "views/eco2/fft_engine_*.lib"
 built     = "build/eco2/handoff/fft_engine_*.lib"
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+
+# A spare input taken off its tie onto a net of its own with no driver
+[[fault]]
+name  = "spare_input_floating"
+build = "python3 tests/faults/eco2_float_input.py build/eco2/pnr/final.def"
+fails = "structure"
+
+# A spare cell moved into the keep-out
+[[fault]]
+name  = "spare_in_keepout"
+build = "python3 tests/faults/eco2_move_spare.py build/eco2/pnr/final.def"
+fails = "placement"
+
+# A spare cell moved out of its cluster's window, which only the
+# project's floorplan check knows
+[[fault]]
+name    = "spare_out_of_cluster"
+build   = "python3 tests/faults/eco2_move_spare.py --to aside build/eco2/pnr/final.def"
+command = "make check-floorplan-routed PNR_DIR=build/eco2/pnr ROUTED_STAGE=21_fill CHECK_CHAINS=build/eco2/pnr/scan_chains.txt CHECK_SPARES=eco/eco2/spares.tcl -o build/eco2/pnr/21_fill.odb"
+says    = "FAIL  spare_clusters"
+needs   = ["build/eco2/pnr/final.def", "build/eco2/pnr/scan_chains.txt"]
+
+# A spare NAND2 driving a functional register's data input
+[[fault]]
+name  = "spare_wired_into_function"
+build = "python3 tests/faults/eco2_wire_spare.py build/eco2/pnr/final.def build/eco2/pnr/final.v"
+fails = "frozen"

@@ -13,10 +13,12 @@ set block [ord::get_db_block]
 
 set lifted_file [open [file join $results_dir lifted_fill.txt] w]
 set lifted 0
+# Only fill that lies wholly inside a window is lifted, so that the spares,
+# legalized around locked cells, find free sites inside their windows alone
 foreach {cluster kind x y column row} $spare_clusters {
     lassign [cluster_window $x $y] lx ly ux uy
     foreach inst [$block getInsts] {
-        if {![is_fill $inst] || ![boxes_overlap [$inst getBBox] $lx $ly $ux $uy]} {
+        if {![is_fill $inst] || ![box_inside [$inst getBBox] $lx $ly $ux $uy]} {
             continue
         }
         puts $lifted_file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \

@@ -25,7 +25,7 @@ proc cluster_cells {cluster kind} {
     set tie 0
     foreach {name master count} $::spare_mix($kind) {
         for {set index 0} {$index < $count} {incr index} {
-            set inst $::spare_prefix${cluster}_$name$index
+            set inst $::spare_prefix${cluster}_${name}_$index
             if {$name eq "sdf"} {
                 if {$gates > 0} {
                     incr tie
@@ -64,6 +64,10 @@ proc cluster_window {x y} {
 
 proc boxes_overlap {box lx ly ux uy} {
     return [expr {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly}]
+}
+
+proc box_inside {box lx ly ux uy} {
+    return [expr {[$box xMin] >= $lx && [$box xMax] <= $ux && [$box yMin] >= $ly && [$box yMax] <= $uy}]
 }
 
 proc is_fill {inst} {

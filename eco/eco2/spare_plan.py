@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import math
 import re
 import sys
 
@@ -55,6 +56,9 @@ CAPACITY_REACH = 25.0
 # 16 rows)
 WINDOW = (10.8, 4.32)
 CLEARANCE = 1.0
+
+# Legalization moves a cluster's centroid from its nominal centre
+REACH_ALLOWANCE = 1.0
 
 # -----------------------------------------------------------------------------
 # Layout reading
@@ -220,8 +224,12 @@ def main():
         out.write(f"set spare_tie_group       {TIE_GROUP}\n")
         out.write(f"set spare_window          {{{WINDOW[0]} {WINDOW[1]}}}\n")
         out.write(f"set spare_control_units   {{{' '.join(CONTROL_UNITS)}}}\n")
-        out.write(f"set spare_reach_control   {reach_control:.1f}\n")
-        out.write(f"set spare_reach_all       {reach_all:.1f}\n\n")
+        out.write("\n# Reach bounds in um, Manhattan, from any flop to the nearest cluster: the\n")
+        out.write("# reach of the nominal centres plus 1 um for legalization, rounded up\n")
+        out.write(f"set spare_reach_control   {math.ceil(reach_control + REACH_ALLOWANCE):.1f}\n")
+        out.write(f"set spare_reach_all       {math.ceil(reach_all + REACH_ALLOWANCE):.1f}\n\n")
+        out.write("# Spare flops take the clock net of their nearest scan flop\n")
+        out.write("set spare_flop_clock      clock_net\n\n")
         out.write("# Cell mix by cluster kind: name master count\n")
         for kind, mix in MIX.items():
             out.write(f"set spare_mix({kind}) {{\n")
