@@ -215,9 +215,11 @@ Findings that the table marks open are listed in the README.
      - Later repair or the tree builder can undo the offset, which is
        checked only at the tree stage.
      - The SRAM pins are off the tree while it is built, and repair leaves
-       the tree's cells as built. The offset itself is not reported again on
-       the routed design.
-     - sign-off hold at FF on the routed design
+       the tree's cells as built. Since 1.2 the offset is measured again on
+       the routed, extracted layout and bounded (specification, section 8.4,
+       Table 7a): the north row reads -11.7 to 42.2 ps at FF, the south row
+       0.5 to 21.2 ps.
+     - ``make sram-clock-offset`` (run r49), sign-off hold at FF
    * - S8
      - minor
      - The 13 ps bound assumes an inverter that synthesis does not

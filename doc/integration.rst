@@ -263,3 +263,42 @@ Table 6 gives what differs for the chip.
 
 Firmware that reads ID can tell the releases apart; a 1.0 block reads 0 at
 0x0018.
+
+11. Release 1.2
+===============
+
+Release 1.2 adds 455 spare cells and 162 tie cells to the routed 1.1
+layout and changes no function (the specification, section 15). The die,
+the pins, their layers and places, the supply straps, the keep-out and
+every 1.1 cell's place are unchanged, so the chip takes 1.2 by replacing
+the views of 1.1 with those that ``make eco2-handoff`` builds into
+build/eco2/handoff. The LEF and both Liberty views are committed in
+views/eco2. Table 7 gives what differs for the chip.
+
+.. table:: Table 7. Views of 1.2 against 1.1
+
+   ==========================  ==============================================
+   Item                        1.2 against 1.1
+   ==========================  ==============================================
+   LEF abstract                pins and size equal to 1.0's
+                               (``make eco2-lef-pins``)
+   Liberty at SS and FF        new build; area equal, leakage 3.39 mW at SS
+                               (3.38 mW in 1.1) and 2.62 mW at FF
+   netlists                    617 more cells, all named ``spare_*``; spare
+                               outputs are unconnected
+   SPEF, GDS                   new build from the 1.2 database
+   SDC                         rebuilt from the same constraints
+   scan chains                 unchanged, 979 to 980 flops; the 48 spare
+                               flops are on no chain
+   ==========================  ==============================================
+
+The chip must keep the spare cells. A flow that reads the block's netlist
+for LVS or for flat timing must not sweep cells with unconnected outputs
+or constant inputs, and the block's GDS holds them in place. The 48 spare
+flops hang on clock leaf nets and hold 0, so they add a few microwatts of
+clock power and no timing path. A later metal-only release of the block
+changes its GDS on M2 to M7 and V1 to V6 alone, so the chip's masks below
+those layers stay valid; its LEF pins stay as they are. Such a release
+brings a new Liberty, netlist and SPEF, and a chain that takes a spare
+flop grows by one flop and one inversion, which the chip's scan patterns
+must follow.

@@ -451,6 +451,25 @@ upside down would bring these pins to the core, but it moved the placement
 so that LVT and RVT repair missed setup by 53 ps in the lanes, and SLVT then
 took a fifth of the cells.
 
+These figures are the tree stage's, with the clock wires estimated on M5.
+On the routed layout, with the wires extracted and each corner timed in a
+session of its own, every SRAM must keep X between -40 ps (the tree stage's
+own stop) and 173 ps, and X\ :sub:`SS` at or below 528 ps, and ``make
+sram-clock-offset`` checks both. The router carries the north row's clock
+riser up the channel on M7, so that row's offset comes out 13 to 19 ps
+larger, and its slew at SS 32 to 37 ps lower, than the tree stage's
+estimate. Table 7a gives the routed figures of 1.2, which equal those of
+1.0 and 1.1 within 0.1 ps.
+
+.. table:: Table 7a. SRAM clock offset on the routed 1.2 layout, run r49 (ps)
+
+   =====  ==============  ===============  ==============
+   Row    X at FF         X\ :sub:`SS`     Slew at SS
+   =====  ==============  ===============  ==============
+   north  -11.7 to 42.2   7.1 to 103.9     50.7 to 57.8
+   south  0.5 to 21.2     18.1 to 63.1     29.3 to 30.3
+   =====  ==============  ===============  ==============
+
 In shift mode every set gate is open and the same tree clocks the SRAMs,
 so the hold checks at their pins are those of functional mode, and setup
 has 10 ns. The SRAMs write whatever the bank registers hold while the
@@ -495,6 +514,26 @@ synchronizers are the only non-scan flops. A chain that crosses from
 ``reg_clk`` flops to ``clk`` flops does so once, through a lockup latch, and
 no chain ends on a synchronizer's first stage. In shift mode both clocks
 run at 100 MHz and ``scan_en`` and ``test_mode`` are 1.
+
+A capture cycle is one cycle with ``scan_en`` at 0 and ``test_mode`` at 1
+between a load and an unload of the chains, with ``clk`` and ``reg_clk``
+rising together once, as in shift. Each scan flop then takes its functional
+next state from the loaded state and from the primary inputs, which are
+held through the cycle. The clock gates take their functional enables,
+because their test enable is ``scan_en``, so a flop behind a closed gate
+keeps its loaded value. ``test_mode`` holds each reset synchronizer
+released whatever ``rst_n`` and ``reg_rst_n`` do. Its two asynchronous
+stages are on no chain and hold 0 after two shift clocks. The two stages
+behind them are scan flops, so a loaded 1 at a synchronizer's output resets
+its domain in the capture cycle as a functional reset would. The lockup
+latch of chain 7 is transparent while ``reg_clk`` is low and holds no state
+of its own. An SRAM captures as a register does: with chip enable set it
+writes the addressed word or loads its read register, and a bank's read
+register takes the SRAM's read data from before the edge. A shift
+overwrites the SRAMs, so a pattern that reads them must write their words
+first or take the read data as unknown. Equivalence is proved with
+``scan_en`` and ``test_mode`` at 0, so capture rests on the capture test
+of section 15.7.
 
 11. Floorplan
 =============
@@ -706,6 +745,211 @@ three nets, one of them shared with a neighbour. Table 12 gives the bounds.
    cells_moved      0         start cells are locked in every step
    nets_rerouted    700       about 2.3 nets a new cell
    ===============  ========  ===============================================
+
+15. Release 1.2
+===============
+
+Release 1.2 adds spare cells to the routed 1.1 layout, so that a later fix
+can be made in the metal layers alone, and adds a scan capture test. Its
+function, ports, pins, clocks, budgets and outline are those of 1.1, and
+its netlist is the 1.1 netlist with the spare and tie cells added.
+
+15.1 Spare mix
+--------------
+
+Spares sit in clusters of two kinds. A control cluster holds what a fix of
+control logic needs: inverters and buffers, NAND2 and NOR2 gates, AOI22
+and OAI22 gates, an XOR2 and scan flops. ASAP7 has no multiplexer cell, so
+an AO22 with one inverter serves as MUX2. A datapath cluster holds one of
+each gate and no flop. Table 13 gives both mixes.
+
+.. table:: Table 13. Cells of a cluster
+
+   =====================  =======  ========  ==========================================
+   Cell                   Control  Datapath  Use in a fix
+   =====================  =======  ========  ==========================================
+   ``INVx2``              2        1         inversion, MUX2 select
+   ``BUFx2``              1        0         buffering a longer new wire
+   ``NAND2x1``            2        1         AND and OR terms
+   ``NOR2x1``             2        1         AND and OR terms
+   ``AOI22x1``            1        1         two-term decode
+   ``OAI22x1``            1        1         two-term decode
+   ``AO22x1``             1        1         MUX2 with one inverter
+   ``XOR2x2``             1        1         counter bit, compare
+   ``SDFHx1``             3        0         new state bit
+   ``TIELOx1``            6        2         tie of the inputs
+   Area (um2)             2.479    0.904
+   =====================  =======  ========  ==========================================
+
+The spare flops are the design's own scan flop (``SDFHx1``), so that a fix
+can add a state bit that scan still covers. They are placed off the
+chains, since a spare on a chain would shift and lengthen it for no
+function. Each spare flop is clocked from the leaf net of the clock tree
+that clocks its nearest scan flop, so that it is timed like its
+neighbours, adds about 0.6 fF to that net, and takes the clock of the unit
+beside it. A flop with its clock pin tied would be an unclocked register,
+which the timing checks refuse. Its data, scan data and scan enable pins
+are tied low, so it holds 0 in every mode. A fix that uses it frees those
+inputs and joins the chain as section 15.6 describes; where the fix needs
+the other clock, the clock pin is moved by metal to a leaf net of that
+clock.
+
+Every spare input but the flops' clock pins is tied low through
+``TIELOx1`` cells, so no input floats. The gates of a cluster share one tie
+cell in groups of four, in the order of Table 13, and each flop has a tie
+cell of its own, so that a flop can be freed without touching a gate. Signals are routed on
+M2 and above, so each input reaches its tie net through a V1 via on its
+own M1 pin. Removing that via and its M2 stub frees exactly that input.
+Every spare output is left unconnected. Spares, tie cells and tie nets
+carry the prefix ``spare_`` and are named by cluster: ``spare_k03_nand2_1``
+is the second NAND2 of cluster k03, ``spare_k03_tie0`` its first tie cell
+and ``spare_k03_lo0`` that tie's net.
+
+15.2 Count
+----------
+
+The count is set by the size of fix that one control unit must absorb.
+The control part of the 1.1 change in the sequencer is the largest: 10
+flops (the delay counter, the started pass and the flagged pass) whose
+input cones hold 62 gates in the 1.1 synthesis, about two thirds of them
+new. A fix in the metal layers reaches spares within about 25 um of the
+unit's flops, where one more wire of M2 to M4 adds a few picoseconds. The
+plan therefore asks for at least 10 spare flops and 40 spare gates within
+25 um of the flops of every control unit. Table 14 gives what the plan
+provides.
+
+.. table:: Table 14. Spares within 25 um of each control unit
+
+   ===============  =====  ========  ===========  ===========
+   Unit             Flops  Clusters  Spare flops  Spare gates
+   ===============  =====  ========  ===========  ===========
+   ``sequencer``    168    36        36           300
+   ``reg_port``     168    8         12           72
+   ``addr_gen``     1323   39        42           329
+   ``line_in``      1385   29        33           247
+   ``line_out``     2457   49        48           407
+   ===============  =====  ========  ===========  ===========
+
+The register port is the tightest, because it lies along the north edge.
+Two flops in a control cluster would have left it eight.
+
+15.3 Area
+---------
+
+The routed utilization must stay within 62.5 to 63.5% (section 11.1). The
+1.1 layout holds 27,403.7 um2 of cells and macros over the 43,276.0 um2 of
+the core less the keep-out, which is 63.32%, so 76.5 um2 are left below
+63.5%. The plan takes 69.5 um2 (16 control clusters at 2.479 um2 and 33
+datapath clusters at 0.904 um2), which brings the utilization to 63.48%.
+
+15.4 Placement
+--------------
+
+The band of rows between the SRAM rows, 265.68 x 77.22 um, is divided into
+11 columns and 3 rows of tiles of 24.15 x 25.74 um. A tile that holds at
+least 100 flops of the control units (``sequencer``, ``reg_port``,
+``addr_gen``, ``line_in`` and ``line_out``) is a control tile: it gets a
+control cluster a quarter tile left of its centre and a datapath cluster a
+quarter tile right of it. Every other tile gets one datapath cluster at its
+centre. That gives 16 control and 33 datapath clusters. A centre whose
+window would come within 1 um of the keep-out is moved to the nearest free
+point, so no cluster lies in the keep-out, and none lies under an SRAM row
+blockage. Each cluster's cells lie inside a window of 10.8 x 4.32 um (200
+sites by 16 rows) around its centre.
+
+The plan is generated from the 1.1 layout (``spare_plan.py``). Measured
+from each flop's origin to the nearest centre as a Manhattan distance, the
+nominal centres lie within 19.2 um of every flop of the control units and
+within 24.7 um of every flop at all. Legalization moves a cluster's
+centroid by up to about 1 um, so the bounds are 21 um and 26 um. The
+floorplan check measures both reaches on the layout, from the centroid of
+each cluster's placed cells, and checks the window, the ties, the open
+outputs and the cell count of every cluster. Only fill that lies wholly
+inside a window is lifted, so the spares find free sites inside their
+windows alone.
+
+15.5 ECO
+--------
+
+The stages run on the routed 1.1 database, each saving its own: fill and
+decap are lifted from every window (18_clear), the spares and ties are
+placed with every start cell locked and the lifted fill is put back where
+the spares left it free (19_spares), each spare flop is joined to the clock leaf net of its
+nearest scan flop, the tie nets and those clock nets are routed
+incrementally (20_route), and the gaps are filled with plain fill before the GDS is
+written (21_fill). Spares, ties and tie nets are marked do-not-touch, so
+that a later repair neither sizes nor buffers them. Table 15 gives the
+bounds on the ECO's size.
+
+.. table:: Table 15. Size of the spare ECO
+
+   ===============  =====  ====================================================
+   Figure           Bound  Derivation
+   ===============  =====  ====================================================
+   cells_added      617    455 spares and 162 tie cells, exactly as planned
+   cells_moved      0      start cells are locked
+   nets_rerouted    330    162 tie nets, at most 48 clock leaf nets that take a
+                           spare flop, and about one neighbouring net in two
+                           that the router moves to reach the new pins
+   ===============  =====  ====================================================
+
+15.6 Metal-only change
+----------------------
+
+A later release that uses the spares changes only the signal wires and
+their vias: M2 to M7 and V1 to V6. Cells, their places, fill, taps, M1
+shapes, the M8 and M9 supply straps and the pins stay as in 1.2. A spare
+is found by its name: ``spare_*`` in the database or in timing, narrowed
+by kind (``spare_k*_nand2*``) or by cluster. The cluster centres are
+listed in the plan, so the spares nearest a given flop are those of the
+nearest centre. A spare is free while every input is on its tie net.
+
+A spare gate is used by removing the V1 via over each input that the fix
+needs, together with its M2 stub, and routing the new nets to those pins
+and to the output. Inputs that the fix leaves unused stay tied.
+
+A spare flop is used by freeing its three tied inputs. Its clock pin
+already sits on the leaf net of its nearest scan flop, and is moved only
+where the fix needs another leaf; the clock report and sign-off then
+confirm the skew at the ports. Its scan enable joins the nearest
+``scan_en`` buffer net. It joins a chain between two
+neighbours of the same clock: the next flop's scan input is cut from the
+previous flop's output and taken from the spare's, and the spare's scan
+input from the previous flop. The chain grows by one flop and one
+inversion, so the chain file, the scan protocol of the integration notes
+and the balance (within one flop) are checked again.
+
+The [frozen] table of a metal-only release starts from the 1.2 final
+DEF and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``placement`` and ``base_layers``, which holds every cell and fill cell in
+its place. Its ``logic`` and ``clock_tree`` items list the spares used
+under ``except``, and its goals bound the nets rerouted.
+
+15.7 Scan capture test
+----------------------
+
+``make scan-capture`` runs the capture of section 10 on the final netlist
+of a released layout against the RTL of that release. Each pattern loads a
+random state into the 16 chains, through chain 7's lockup latch, with
+random values on every input, and gives each SRAM array and read register
+the same random contents in the netlist and in the RTL after the last
+shift edge. After one capture cycle the chains are unloaded, and every bit
+is compared with the RTL's next state from the same state and inputs. The
+RTL gets that state by deposit, each register bit by name from the
+synthesis register record, so the netlist is never its own reference. The
+output ports are compared before the capture edge, and the SRAM words and
+read registers after it. The first of the 16 patterns holds ``rst_n`` and
+``reg_rst_n`` asserted, to show that ``test_mode`` masks them.
+
+Because the SRAM contents and read registers are set alike on both sides,
+the flops behind the SRAMs are compared too. Not compared are the cells
+that hold no loaded state: the six asynchronous reset synchronizer stages
+(0 in test mode, so a wrong value would show at the next stage), the
+lockup latch, the clock-gate latches and, in 1.2, the spare flops, and the
+15 RTL register bits that synthesis removed because nothing reads them,
+which the RTL run leaves unknown. The test fails on a chain file with two
+flops swapped and on a netlist with one scan flop's data input tied low
+(``make scan-capture-selftest``).
 
 Appendix A. Bank map tables
 ===========================
