@@ -16,56 +16,60 @@ are estimates. Runs marked with a record have a page in this folder.
 
 .. table:: Table 1. Runs
 
-   ===  ========  =============  ========  ========  =====  ========  ===  =====  ======  ======
-   Run  Commit    Stage reached  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area   Cells   Record
-   ===  ========  =============  ========  ========  =====  ========  ===  =====  ======  ======
-   r01  45adaa0*  placement      +18.6     0         --     --        --   59.3%  80,682  r01
-   r02  ba0f8ab*  ECO and GDS    +11.6     0         +5.4   56        0    62.1%  95,584  --
-   r03  b217bf4   ECO and GDS    +18.7     0         +5.3   91        0    62.5%  95,365  r03
-   r04  6171dc3   ECO and GDS    +8.0      0         +5.4   112       0    62.7%  96,844  r04
-   r05  e8b3eda   sign-off       +1.4      0         +2.4   129       0    62.8%  97,077  r05
-   r06  195c8ba*  clock tree     +2.1      0         +0.7   --        --   62.0%  --      r20
-   r07  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r08  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r09  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r10  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r11  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r12  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r13  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r14  195c8ba*  ECO and GDS    +7.5      0         +5.7   195       0    61.4%  94,113  r20
-   r15  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r16  195c8ba*  clock tree     +1.8      0         +5.1   --        --   62.4%  --      r20
-   r17  195c8ba*  ECO and GDS    +19.3     0         +6.6   12        0    61.8%  86,447  r20
-   r18  195c8ba*  ECO and GDS    +19.3     0         +6.6   12        0    61.8%  86,447  r20
-   r19  195c8ba*  clock tree     --        --        --     --        --   --     --      r20
-   r20  79e169c   ECO and GDS    +4.6      0         +8.1   43        0    63.4%  84,751  r20
-   r21  8bbd13d*  clock tree     --        --        --     --        --   --     --      r37
-   r22  8bbd13d*  ECO and GDS    +6.5      0         +8.0   25        0    62.4%  85,764  r37
-   r23  8bbd13d*  clock tree     --        --        --     --        --   --     --      r37
-   r24  8bbd13d*  placement      +12.4     0         --     --        --   61.3%  80,662  r37
-   r25  8bbd13d*  placement      +17.3     0         --     --        --   61.0%  79,196  r37
-   r26  8bbd13d*  placement      +12.6     0         --     --        --   61.8%  80,654  r37
-   r27  8bbd13d*  ECO and GDS    +7.3      0         +6.9   21        0    63.4%  87,708  r37
-   r28  8bbd13d*  clock tree     --        --        --     --        --   --     --      r37
-   r29  8bbd13d*  clock tree     --        --        --     --        --   --     --      r37
-   r30  8bbd13d*  clock tree     --        --        --     --        --   --     --      r37
-   r31  8bbd13d*  ECO and GDS    +13.2     0         +7.4   20        0    63.1%  85,577  r37
-   r32  8bbd13d*  ECO and GDS    +8.5      0         +7.7   15        0    63.0%  85,918  r37
-   r33  8bbd13d*  clock tree     --        --        --     --        --   --     --      r37
-   r34  8bbd13d*  clock tree     --        --        --     --        --   --     --      r37
-   r35  27c46b3*  ECO and GDS    +8.1      0         +7.4   20        0    63.1%  85,634  r37
-   r36  27c46b3   sign-off       +10.4     0         +7.8   17        0    63.0%  85,347  r37
-   r37  5f5e26f   sign-off       +13.2     0         +6.4   47        0    63.3%  85,097  r37
-   r38  5f5e26f*  ECO and GDS    +13.2     0         +12.2  47        0    63.4%  85,097  r37
-   r39  0d3189a   release        +13.2     0         +6.4   47        0    63.3%  85,097  r39
-   r40  ee933a3*  ECO fill       +13.2     0         +6.4   --        0    63.3%  +5      r45
-   r41  ee933a3*  ECO route      -131.4    -4,431.5  +4.1   --        0    63.3%  +263    r45
-   r42  ee933a3*  ECO route      -53.4     -216.6    +3.5   --        0    63.3%  +217    r45
-   r43  9512e4c*  ECO slack      +13.3     0         +6.4   --        0    63.3%  +226    r45
-   r44  9512e4c*  ECO sign-off   +13.3     0         +7.6   --        0    63.3%  +270    r45
-   r45  945d729   ECO sign-off   +13.3     0         +7.7   --        0    63.3%  +274    r45
-   r46  b526a47   release        +13.3     0         +7.7   47        0    63.3%  +274    r46
-   ===  ========  =============  ========  ========  =====  ========  ===  =====  ======  ======
+   ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
+   Run  Commit    Stage reached  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area    Cells   Record
+   ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
+   r01  45adaa0*  placement      +18.6     0         --     --        --   59.3%   80,682  r01
+   r02  ba0f8ab*  ECO and GDS    +11.6     0         +5.4   56        0    62.1%   95,584  --
+   r03  b217bf4   ECO and GDS    +18.7     0         +5.3   91        0    62.5%   95,365  r03
+   r04  6171dc3   ECO and GDS    +8.0      0         +5.4   112       0    62.7%   96,844  r04
+   r05  e8b3eda   sign-off       +1.4      0         +2.4   129       0    62.8%   97,077  r05
+   r06  195c8ba*  clock tree     +2.1      0         +0.7   --        --   62.0%   --      r20
+   r07  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r08  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r09  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r10  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r11  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r12  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r13  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r14  195c8ba*  ECO and GDS    +7.5      0         +5.7   195       0    61.4%   94,113  r20
+   r15  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r16  195c8ba*  clock tree     +1.8      0         +5.1   --        --   62.4%   --      r20
+   r17  195c8ba*  ECO and GDS    +19.3     0         +6.6   12        0    61.8%   86,447  r20
+   r18  195c8ba*  ECO and GDS    +19.3     0         +6.6   12        0    61.8%   86,447  r20
+   r19  195c8ba*  clock tree     --        --        --     --        --   --      --      r20
+   r20  79e169c   ECO and GDS    +4.6      0         +8.1   43        0    63.4%   84,751  r20
+   r21  8bbd13d*  clock tree     --        --        --     --        --   --      --      r37
+   r22  8bbd13d*  ECO and GDS    +6.5      0         +8.0   25        0    62.4%   85,764  r37
+   r23  8bbd13d*  clock tree     --        --        --     --        --   --      --      r37
+   r24  8bbd13d*  placement      +12.4     0         --     --        --   61.3%   80,662  r37
+   r25  8bbd13d*  placement      +17.3     0         --     --        --   61.0%   79,196  r37
+   r26  8bbd13d*  placement      +12.6     0         --     --        --   61.8%   80,654  r37
+   r27  8bbd13d*  ECO and GDS    +7.3      0         +6.9   21        0    63.4%   87,708  r37
+   r28  8bbd13d*  clock tree     --        --        --     --        --   --      --      r37
+   r29  8bbd13d*  clock tree     --        --        --     --        --   --      --      r37
+   r30  8bbd13d*  clock tree     --        --        --     --        --   --      --      r37
+   r31  8bbd13d*  ECO and GDS    +13.2     0         +7.4   20        0    63.1%   85,577  r37
+   r32  8bbd13d*  ECO and GDS    +8.5      0         +7.7   15        0    63.0%   85,918  r37
+   r33  8bbd13d*  clock tree     --        --        --     --        --   --      --      r37
+   r34  8bbd13d*  clock tree     --        --        --     --        --   --      --      r37
+   r35  27c46b3*  ECO and GDS    +8.1      0         +7.4   20        0    63.1%   85,634  r37
+   r36  27c46b3   sign-off       +10.4     0         +7.8   17        0    63.0%   85,347  r37
+   r37  5f5e26f   sign-off       +13.2     0         +6.4   47        0    63.3%   85,097  r37
+   r38  5f5e26f*  ECO and GDS    +13.2     0         +12.2  47        0    63.4%   85,097  r37
+   r39  0d3189a   release        +13.2     0         +6.4   47        0    63.3%   85,097  r39
+   r40  ee933a3*  ECO fill       +13.2     0         +6.4   --        0    63.3%   +5      r45
+   r41  ee933a3*  ECO route      -131.4    -4,431.5  +4.1   --        0    63.3%   +263    r45
+   r42  ee933a3*  ECO route      -53.4     -216.6    +3.5   --        0    63.3%   +217    r45
+   r43  9512e4c*  ECO slack      +13.3     0         +6.4   --        0    63.3%   +226    r45
+   r44  9512e4c*  ECO sign-off   +13.3     0         +7.6   --        0    63.3%   +270    r45
+   r45  945d729   ECO sign-off   +13.3     0         +7.7   --        0    63.3%   +274    r45
+   r46  b526a47   release        +13.3     0         +7.7   47        0    63.3%   +274    r46
+   r47  2a9b586*  ECO fill       +13.3     0         +7.7   --        0    63.47%  +585    r50
+   r48  2a9b586*  ECO fill       +13.3     0         +7.7   --        0    63.49%  +617    r50
+   r49  5082b1c   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +617    r50
+   r50  090b6f3   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +617    r50
+   ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
 and at placement for r01 and r24 to r26. Runs r06 to r19 and r21 to r35
@@ -81,3 +85,7 @@ Runs r40 to r46 are the release 1.1 ECO on the routed database of r37
 DEF). For them Cells gives the cells that the ECO added, and Area the
 routed utilization by the project's floorplan check. r46 rebuilt 1.0 and
 the ECO from a clean checkout and ran both sign-off configurations.
+
+Runs r47 to r50 are the release 1.2 spare ECO on the routed database of
+r45 (the 1.1 layout). Cells gives the spare and tie cells added, and Area
+the routed utilization by the floorplan check.

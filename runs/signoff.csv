@@ -45,3 +45,26 @@ fft_engine_eco1,setup_slack_ns,0.019384
 fft_engine_eco1,synth_cells,72056
 fft_engine_eco1,timed_endpoints,67617
 fft_engine_eco1,wire_length_um,713020
+fft_engine_eco2,bench_batch60_cycles,3250
+fft_engine_eco2,bench_batch64_cycles,5200
+fft_engine_eco2,bench_halfrate_from_ns,223
+fft_engine_eco2,bench_halfrate_to_ns,8047
+fft_engine_eco2,bench_idle_from_ns,331
+fft_engine_eco2,bench_idle_to_ns,3295
+fft_engine_eco2,bench_quiet64_from_ns,4591
+fft_engine_eco2,bench_quiet64_to_ns,8911
+fft_engine_eco2,bench_workload_from_ns,2208
+fft_engine_eco2,bench_workload_to_ns,8021
+fft_engine_eco2,cell_area_um2,13365.5
+fft_engine_eco2,core_area_um2,20444.1
+fft_engine_eco2,die_area_um2,44836.4
+fft_engine_eco2,excepted_endpoints,183
+fft_engine_eco2,exceptions,13
+fft_engine_eco2,hold_slack_ns,0.007251
+fft_engine_eco2,max_delays_ns,0.7407
+fft_engine_eco2,period_ns,0.7407
+fft_engine_eco2,power_mw,99.4512
+fft_engine_eco2,setup_slack_ns,0.019384
+fft_engine_eco2,synth_cells,72056
+fft_engine_eco2,timed_endpoints,67617
+fft_engine_eco2,wire_length_um,713549

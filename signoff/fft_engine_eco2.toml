@@ -199,3 +199,4 @@ needs   = ["build/eco2/pnr/final.def", "build/eco2/pnr/scan_chains.txt"]
 name  = "spare_wired_into_function"
 build = "python3 tests/faults/eco2_wire_spare.py build/eco2/pnr/final.def build/eco2/pnr/final.v"
 fails = "frozen"
+needs = ["build/eco2/pnr/final.def", "build/eco2/pnr/final.v"]

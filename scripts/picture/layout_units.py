@@ -53,7 +53,7 @@ CATEGORIES = [
     ("repair",     "repair, port, scan buffers",  0x7a7a7a,
      r"^(rebuffer|remap|input|output|load_slew|split|wire|max_length|scan_enable_buffer|scan_lockup)"),
     ("eco1",       "cells of the 1.1 ECO",        0x00a0a0, r"^eco1_"),
-    ("spare",      "spare cells and ties (boxed)", 0xff2020, r"^spare_"),
+    ("spare",      "spare cells and ties (boxed)", 0x0000ff, r"^spare_"),
     ("other",      "other cells",                 0xff8080, r"."),
 ]
 FILL_COLOUR = 0xe9e9e9
@@ -303,7 +303,7 @@ def render(design, boxes, srams, run, width, output):
 
     # Spare clusters likewise, each boxed around its cells
     if boxes["clusters"]:
-        cluster_shapes = new_layer(0xff2020, 0xff2020, 1, 2)
+        cluster_shapes = new_layer(0x0000ff, 0x0000ff, 1, 3)
         for box in boxes["clusters"].values():
             cluster_shapes.insert(box.enlarged(round(0.4 * text_size)))
 
@@ -319,6 +319,8 @@ def render(design, boxes, srams, run, width, output):
 
     # Title
     title = f"{design['name']}, run {run}: routed cells coloured by unit, wires hidden"
+    if boxes["clusters"]:
+        title = f"{design['name']}, run {run}: cells by unit, spare clusters boxed"
     text(text_shapes, title, die.left, die.top + margin + 0.9 * text_size, 1.1 * text_size)
 
     # Legend
