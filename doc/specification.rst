@@ -786,7 +786,7 @@ can add a state bit that scan still covers. They are placed off the
 chains, since a spare on a chain would shift and lengthen it for no
 function. Each spare flop is clocked from the leaf net of the clock tree
 that clocks its nearest scan flop, so that it is timed like its
-neighbours, adds about 0.6 fF to that net, and takes the clock of the unit
+neighbours, adds 0.49 fF of pin to that net, and takes the clock of the unit
 beside it. A flop with its clock pin tied would be an unclocked register,
 which the timing checks refuse. Its data, scan data and scan enable pins
 are tied low, so it holds 0 in every mode. A fix that uses it frees those
@@ -797,9 +797,9 @@ clock.
 Every spare input but the flops' clock pins is tied low through
 ``TIELOx1`` cells, so no input floats. The gates of a cluster share one tie
 cell in groups of four, in the order of Table 13, and each flop has a tie
-cell of its own, so that a flop can be freed without touching a gate. Signals are routed on
-M2 and above, so each input reaches its tie net through a V1 via on its
-own M1 pin. Removing that via and its M2 stub frees exactly that input.
+cell of its own, so that a flop can be freed without touching a gate.
+Signals are routed on M2 and above, so each input reaches its tie net
+through a V1 via on its own M1 pin. Removing that via and its M2 stub frees exactly that input.
 Every spare output is left unconnected. Spares, tie cells and tie nets
 carry the prefix ``spare_`` and are named by cluster: ``spare_k03_nand2_1``
 is the second NAND2 of cluster k03, ``spare_k03_tie0`` its first tie cell
