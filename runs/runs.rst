@@ -69,6 +69,7 @@ are estimates. Runs marked with a record have a page in this folder.
    r48  2a9b586*  ECO fill       +13.3     0         +7.7   --        0    63.49%  +617    r50
    r49  5082b1c   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +617    r50
    r50  090b6f3   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +617    r50
+   r51  16ba8c4   release        +13.3     0         +7.7   47        0    63.49%  +617    r51
    ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -88,4 +89,5 @@ the ECO from a clean checkout and ran both sign-off configurations.
 
 Runs r47 to r50 are the release 1.2 spare ECO on the routed database of
 r45 (the 1.1 layout). Cells gives the spare and tie cells added, and Area
-the routed utilization by the floorplan check.
+the routed utilization by the floorplan check. r51 rebuilt 1.0, 1.1 and
+1.2 from a clean checkout and ran all three sign-off configurations.
