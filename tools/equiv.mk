@@ -10,6 +10,11 @@ EQUIV_JOB           ?= tools/equiv_job.yaml
 EQUIV_REMOVE_PORTS  ?= scan_out
 EQUIV_SELFTEST_PORT ?= out_valid
 
+# Hints of the synthesis that gave the reference; a release whose stages lie
+# apart names them here, since SYNTH_STAGES on a command line reaches the
+# synthesis of every earlier release too
+EQUIV_STAGES        ?= $(SYNTH_STAGES)
+
 EQUIV_IN            := $(EQUIV_DIR)/in
 EQUIV_NETLIST       := $(EQUIV_IN)/$(SYNTH_TOP).v
 EQUIV_REFERENCE     := $(EQUIV_IN)/reference.v
@@ -68,8 +73,8 @@ $(EQUIV_DIR)/eq.yaml: $(EQUIV_JOB) tools/equiv.mk
 # path through a link and inputs in its own folder, so it runs in the real
 # path of FOLDER with its inputs in FOLDER/in.
 define equiv_run
-	@test -d $(SYNTH_STAGES) || { echo "equiv.mk: no synthesis stages in $(SYNTH_STAGES)" >&2; exit 1; }
-	@rm -rf $(1)/in/stages $(1)/eq.status && cp -r $(SYNTH_STAGES) $(1)/in/stages
+	@test -d $(EQUIV_STAGES) || { echo "equiv.mk: no synthesis stages in $(EQUIV_STAGES)" >&2; exit 1; }
+	@rm -rf $(1)/in/stages $(1)/eq.status && cp -r $(EQUIV_STAGES) $(1)/in/stages
 	@cd "$$(realpath $(1))" && { /usr/bin/time -v -o eq.time $(EQUIV_EXE) --config eq.yaml > eq.log 2>&1; \
 	  echo $$? > eq.status; }
 	@grep -h -E 'Verdict' $(1)/eq.log | sed 's/^.*\] //' || true

@@ -136,6 +136,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_UNITS)
 include tools/equiv.mk
 include tools/scan_shift.mk
 include tools/scan_capture.mk
+include tools/race.mk
 include tools/power.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
