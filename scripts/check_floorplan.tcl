@@ -195,6 +195,30 @@ proc read_spare_plan {path} {
     return $plan
 }
 
+# Spares that a metal-only fix took, by the instances of its pin edits
+proc read_used_spares {path prefix} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set reader [interp create -safe]
+    if {[catch {$reader eval $text} message] || ![$reader eval {info exists fix_edits}]} {
+        interp delete $reader
+        error "$path cannot be read or sets no fix_edits"
+    }
+    set used [dict create]
+    foreach edit [$reader eval {set fix_edits}] {
+        set name [lindex $edit 0]
+        if {[string first $prefix $name] == 0} {
+            dict set used $name 1
+        }
+    }
+    interp delete $reader
+    if {[dict size $used] == 0} {
+        error "$path uses no spare"
+    }
+    return $used
+}
+
 proc is_flop_master {name} {
     return [regexp {^(SDF|DFF|ASYNC_DFF)} $name]
 }
@@ -262,7 +286,7 @@ proc first_few {items} {
     return [expr {[llength $items] ? " [lrange $items 0 2]" : ""}]
 }
 
-proc spare_checks {block plan keepout} {
+proc spare_checks {block plan keepout {used {}}} {
     set dbu [$block getDbUnitsPerMicron]
     set prefix [dict get $plan prefix]
     set planned [planned_spares $plan]
@@ -384,9 +408,62 @@ proc spare_checks {block plan keepout} {
     set mistied {}
     set driven_outputs {}
     set foreign_loads {}
+    set wired 0
+    set unwired {}
     dict for {name inst} $found {
         lassign [dict get $planned $name] cluster kind master role tie
         if {$role ne "spare"} {
+            continue
+        }
+
+        # A used spare has every input driven by the function and its
+        # output loaded
+        if {[dict exists $used $name]} {
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set pin "$name/[$mterm getName]"
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend unwired "$pin (unconnected)"
+                    continue
+                }
+                set drivers 0
+                set loads 0
+                set on_tie 0
+                foreach other [$net getITerms] {
+                    set other_mterm [$other getMTerm]
+                    if {[$other_mterm getIoType] in {OUTPUT INOUT} && [$other_mterm getSigType] ni {POWER GROUND}} {
+                        incr drivers
+                        if {[dict exists $planned [[$other getInst] getName]] &&
+                            [lindex [dict get $planned [[$other getInst] getName]] 3] eq "tie"} {
+                            set on_tie 1
+                        }
+                    } else {
+                        incr loads
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] in {INPUT INOUT}} {
+                        incr drivers
+                    } else {
+                        incr loads
+                    }
+                }
+                if {[$mterm getIoType] eq "INPUT"} {
+                    if {$drivers != 1 || $on_tie} {
+                        lappend unwired "$pin ([$net getName], $drivers drivers[expr {$on_tie ? ", a tie" : ""}])"
+                    } elseif {[$mterm getSigType] eq "CLOCK" && ![functional_clock_net $net $prefix]} {
+                        lappend unwired "$pin ([$net getName] clocks no functional flop)"
+                    } else {
+                        incr wired
+                    }
+                } elseif {$loads == 0} {
+                    lappend unwired "$pin ([$net getName] has no load)"
+                }
+            }
             continue
         }
         set tie_name $prefix${cluster}_tie$tie
@@ -476,7 +553,18 @@ proc spare_checks {block plan keepout} {
             }
         }
         if {$loads == 0} {
-            lappend idle_ties $name
+            # a tie whose spares were all taken is left without load
+            set free 0
+            dict for {other entry} $planned {
+                lassign $entry other_cluster other_kind other_master other_role other_tie
+                if {$other_cluster eq $cluster && $other_role eq "spare" && $other_tie == $tie &&
+                    ![dict exists $used $other]} {
+                    incr free
+                }
+            }
+            if {$free > 0} {
+                lappend idle_ties $name
+            }
         }
     }
     set clock_detail [expr {$clock_rule eq "clock_net" ? ", $clocked flop clocks on functional clock nets" : ""}]
@@ -489,6 +577,11 @@ proc spare_checks {block plan keepout} {
          [llength $driven_outputs] outputs connected[first_few $driven_outputs],\
          [llength $foreign_loads] other loads on tie nets[first_few $foreign_loads],\
          [llength $idle_ties] ties without load[first_few $idle_ties]"
+    if {[dict size $used] > 0} {
+        report spare_used [expr {[llength $unwired] == 0 && $wired > 0}] \
+            "[dict size $used] spares used, $wired inputs driven by the function,\
+             [llength $unwired] faults[first_few $unwired]"
+    }
 
     # Reach from flops to the centroid of each cluster's placed cells
     foreach cluster [dict keys $centres] {
@@ -602,6 +695,10 @@ proc run_checks {} {
     if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
         set spare_plan [read_spare_plan [need_file $::env(CHECK_SPARES)]]
         set spare_prefix [dict get $spare_plan prefix]
+    }
+    set spare_used [dict create]
+    if {$spare_plan ne "" && [info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+        set spare_used [read_used_spares [need_file $::env(CHECK_SPARES_USED)] $spare_prefix]
     }
 
     # Flow settings, as globals
@@ -983,7 +1080,8 @@ proc run_checks {} {
     # Spare flops join no chain
     set scan_flops 0
     foreach inst $insts {
-        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare_name [$inst getName] $spare_prefix]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] &&
+            (![is_spare_name [$inst getName] $spare_prefix] || [dict exists $spare_used [$inst getName]])} {
             incr scan_flops
         }
     }
@@ -1002,7 +1100,7 @@ proc run_checks {} {
     # =========================================================================
 
     if {$spare_plan ne ""} {
-        spare_checks $block $spare_plan $keepout
+        spare_checks $block $spare_plan $keepout $spare_used
     }
 }
 

@@ -132,6 +132,75 @@ def rtl_bit(source):
     return name, 0
 
 
+# -----------------------------------------------------------------------------
+# Register aliases of a fix plan
+# -----------------------------------------------------------------------------
+
+def closing_brace(text, start, where):
+    """Index of the brace that closes the one at start, skipping escaped braces."""
+    depth = 0
+    position = start
+    while position < len(text):
+        if text[position] == "\\":
+            position += 2
+            continue
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position
+        position += 1
+    fail(f"{where}: unbalanced braces")
+
+
+def tcl_words(text, where):
+    """Elements of a Tcl list, braced words as written and bare words unescaped."""
+    words = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position == len(text):
+            return words
+        if text[position] == "{":
+            end = closing_brace(text, position, where)
+            if end + 1 < len(text) and not text[end + 1].isspace():
+                fail(f"{where}: text right after a closing brace")
+            words.append(text[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(text) and not text[end].isspace():
+                end += 2 if text[end] == "\\" else 1
+            words.append(re.sub(r"\\(.)", r"\1", text[position:end]))
+            position = end
+
+
+def read_aliases(path):
+    """Spare flops of a fix plan and the record instance that each stands for."""
+    text = read_text(path)
+    match = re.search(r"^set fix_registers \{", text, re.M)
+    if not match:
+        fail(f"{path} has no fix_registers list")
+    start = match.end() - 1
+    body = text[start + 1:closing_brace(text, start, path)]
+    aliases = {}
+    for element in tcl_words(body, path):
+        pair = tcl_words(element, path)
+        if len(pair) != 2:
+            fail(f"{path}: fix_registers entry '{element}' is not a flop and a register")
+        flop, instance = pair
+        if flop in aliases:
+            fail(f"{path}: spare flop {flop} stands for two registers")
+        if instance in aliases.values():
+            fail(f"{path}: register {instance} has two spare flops")
+        aliases[flop] = instance
+    if not aliases:
+        fail(f"{path}: fix_registers is empty")
+    return aliases
+
+
 def escaped(name):
     return "\\" + name + " " if re.search(r"[^\w]", name) else name
 
@@ -181,6 +250,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--registers", required=True, help="register record of synthesis")
+    parser.add_argument("--aliases", help="fix plan whose spare flops stand for registers")
+    parser.add_argument("--base-registers", help="register record of the synthesis whose cells the layout keeps")
     parser.add_argument("--patterns", type=int, required=True)
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--out", required=True)
@@ -195,6 +266,31 @@ def main():
     out = os.path.abspath(options.out)
     os.makedirs(out, exist_ok=True)
 
+    # A metal-only release keeps every flop of the layout that it starts
+    # from, even one whose register its own synthesis removed. Such a flop is
+    # compared through the record of the synthesis that made it, because its
+    # RTL register still exists.
+    removed = {entry["source"] for entry in record if entry["fate"] != "kept"}
+    base = {}
+    if options.base_registers:
+        base = {entry["instance"]: entry for entry in read_record(options.base_registers)
+                if entry["fate"] == "kept" and entry["source"] in removed}
+    from_base = []
+
+    # Spare flops that a fix plan puts in use
+    aliases = read_aliases(options.aliases) if options.aliases else {}
+    for flop, instance in aliases.items():
+        if flop not in cells:
+            fail(f"spare flop {flop} of {options.aliases} is not in the netlist")
+        if not cells[flop]["kind"].startswith("SDF"):
+            fail(f"spare flop {flop} of {options.aliases} is a {cells[flop]['kind']}, not a scan flop")
+        if flop in kept:
+            fail(f"spare flop {flop} of {options.aliases} is itself a register of the record")
+        if instance not in kept:
+            fail(f"register {instance} of {options.aliases} is no kept register of the record")
+        if instance in cells:
+            fail(f"register {instance} of {options.aliases} is still a cell of the netlist")
+
     # Chain flops against the netlist and the record
     flops = []
     on_chain = set()
@@ -207,11 +303,18 @@ def main():
                 fail(f"chain {chain_index} flop {name} is a {cell['kind']}, not a scan flop")
             if name in on_chain:
                 fail(f"flop {name} is listed twice")
-            if name not in kept:
+            entry = kept.get(aliases.get(name, name))
+            if entry is None and name in base:
+                entry = base[name]
+                from_base.append(name)
+            if entry is None:
                 fail(f"chain {chain_index} flop {name} is no register of the record, so it has no RTL register")
             on_chain.add(name)
-            path, bit = rtl_bit(kept[name]["source"])
-            flops.append((chain_index, position, name, path, bit, kept[name]["complement"]))
+            path, bit = rtl_bit(entry["source"])
+            flops.append((chain_index, position, name, path, bit, entry["complement"]))
+    for flop in aliases:
+        if flop not in on_chain:
+            fail(f"spare flop {flop} of {options.aliases} is on no chain")
     for name in lockups:
         if name not in cells or not cells[name]["kind"].startswith("DLL"):
             fail(f"lockup latch {name} is not a low-transparent latch in the netlist")
@@ -230,8 +333,8 @@ def main():
             not_compared.append(("clock-gate latch, set by scan_en and its enable", name))
         elif name in lockups:
             not_compared.append(("lockup latch between clock domains", name))
-        elif name.startswith("spare_") and cell["pins"].get("CLK") in tied:
-            not_compared.append(("spare flop, clock tied off, not on a chain", name))
+        elif name.startswith("spare_") and all(cell["pins"].get(pin) in tied for pin in ("D", "SE", "SI")):
+            not_compared.append(("spare flop, unused, inputs tied, not on a chain", name))
         elif ("RESETN" in cell["pins"] or "SETN" in cell["pins"]) and name in kept:
             asynchronous.append(rtl_bit(kept[name]["source"]))
             not_compared.append(("asynchronous reset synchronizer stage, not on a chain", name))
@@ -239,11 +342,14 @@ def main():
             not_compared.append(("flop not on a chain", name))
 
     # RTL register bits without a cell in the netlist
+    base_sources = {base[name]["source"] for name in from_base}
     for entry in record:
+        if entry["source"] in base_sources:
+            continue
         if entry["fate"] != "kept":
             reason = f", {entry['detail']}" if entry["detail"] != "-" else ""
             not_compared.append((f"RTL register bit {entry['fate']} by synthesis{reason}", entry["source"]))
-        elif entry["instance"] not in cells:
+        elif entry["instance"] not in cells and entry["instance"] not in aliases.values():
             not_compared.append(("RTL register bit kept by synthesis, absent from the netlist", entry["source"]))
 
     if not macros:
@@ -293,6 +399,8 @@ def main():
                 [f"{i}\t{c}\t{p}\t{n}\t{r}[{b}]" for i, (c, p, n, r, b, _) in enumerate(flops)])
     write_lines(os.path.join(out, "not_compared.tsv"), [f"{cause}\t{name}" for cause, name in not_compared])
     write_lines(os.path.join(out, "macros.tsv"), [f"{index}\t{name}" for index, name in enumerate(macros)])
+    write_lines(os.path.join(out, "aliases.tsv"), [f"{flop}\t{instance}" for flop, instance in aliases.items()])
+    write_lines(os.path.join(out, "from_base.tsv"), [f"{name}\t{base[name]['source']}" for name in from_base])
 
     # Random start states, inputs and SRAM contents
     generator = random.Random(options.seed)
@@ -309,6 +417,10 @@ def main():
 
     print(f"{total} chain flops in {CHAINS} chains, longest {longest}, each mapped to an RTL register bit")
     print(f"{len(macros)} SRAMs of {depth}x{width}")
+    for flop, instance in aliases.items():
+        print(f"spare flop {flop} compared as {kept[instance]['source']}")
+    for name in from_base:
+        print(f"flop {name} compared as {base[name]['source']}, which this synthesis removed")
     causes = {}
     for cause, _ in not_compared:
         causes[cause] = causes.get(cause, 0) + 1

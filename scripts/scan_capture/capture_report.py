@@ -44,6 +44,10 @@ def main():
     macros = dict(read_table(os.path.join(options.dir, "macros.tsv"), 2))
     not_compared = read_table(os.path.join(options.dir, "not_compared.tsv"), 2) \
         if os.path.getsize(os.path.join(options.dir, "not_compared.tsv")) > 1 else []
+    aliases = read_table(os.path.join(options.dir, "aliases.tsv"), 2) \
+        if os.path.getsize(os.path.join(options.dir, "aliases.tsv")) > 1 else []
+    from_base = read_table(os.path.join(options.dir, "from_base.tsv"), 2) \
+        if os.path.getsize(os.path.join(options.dir, "from_base.tsv")) > 1 else []
 
     faults = []
     compared = changed = None
@@ -104,6 +108,12 @@ def main():
         "",
         f"patterns                     {options.patterns:8d}   seed {options.seed}, pattern 0 with rst_n and reg_rst_n low",
         f"chain flops                  {len(flops):8d}",
+    ]
+    if aliases:
+        lines.append(f"spare flops in use           {len(aliases):8d}   each compared as the register of its fix plan entry")
+    if from_base:
+        lines.append(f"flops of removed registers   {len(from_base):8d}   kept by the layout, compared through the base record")
+    lines += [
         f"captured flop bits compared  {flop_bits:8d}",
         f"output port bits compared    {port_bits:8d}   sampled before the capture edge",
         f"SRAM words compared          {sram_words:8d}   read register and every word, after capture",
@@ -111,8 +121,21 @@ def main():
         f"SRAM reads at capture        {changed[1]:8d}   read registers that changed",
         f"SRAM words written           {changed[2]:8d}   words that changed",
         "",
-        "Not compared (cells or bits, each once):",
     ]
+    if aliases:
+        registers = {row[3]: row[4] for row in flops}
+        lines.append("Spare flops in use (flop, record instance, RTL register):")
+        width = max(len(flop) for flop, _ in aliases)
+        for flop, instance in aliases:
+            lines.append(f"  {flop:{width}s}  {instance}  {registers.get(flop, 'on no chain')}")
+        lines.append("")
+    if from_base:
+        lines.append("Flops whose register this synthesis removed (flop, RTL register):")
+        width = max(len(name) for name, _ in from_base)
+        for name, source in from_base:
+            lines.append(f"  {name:{width}s}  {source}")
+        lines.append("")
+    lines.append("Not compared (cells or bits, each once):")
     for cause, names in causes.items():
         lines.append(f"  {len(names):6d}  {cause}")
         if not cause.startswith("clock-gate"):

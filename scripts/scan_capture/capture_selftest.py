@@ -66,6 +66,41 @@ def cut_input(options):
     print(f"functional input tied low: {chosen}")
 
 
+# A copy of a fix plan with its register list broken in one way: the first
+# two spare flops trade registers, the first flop is renamed to one that the
+# netlist lacks, or its register to one that the record lacks.
+def break_aliases(options):
+    lines = open(options.plan).read().split("\n")
+    entries = []
+    inside = False
+    for number, line in enumerate(lines):
+        if line.startswith("set fix_registers {"):
+            inside = True
+        elif inside and line.strip() == "}":
+            break
+        elif inside:
+            match = re.match(r"^(\s*)\{(\S+) \{(.*)\}\}\s*$", line)
+            if not match:
+                fail(f"{options.plan}: unparsed fix_registers line '{line.strip()}'")
+            entries.append((number,) + match.groups())
+    if len(entries) < 2:
+        fail(f"{options.plan} has fewer than two entries in fix_registers")
+
+    (first, indent, flop, register), (second, _, other_flop, other_register) = entries[:2]
+    if options.case == "swap":
+        lines[first] = f"{indent}{{{flop} {{{other_register}}}}}"
+        lines[second] = f"{indent}{{{other_flop} {{{register}}}}}"
+        print(f"registers swapped: {flop} and {other_flop}")
+    elif options.case == "flop":
+        lines[first] = f"{indent}{{{flop}_absent {{{register}}}}}"
+        print(f"spare flop renamed: {flop}_absent")
+    else:
+        lines[first] = f"{indent}{{{flop} {{{register}_absent}}}}"
+        print(f"register renamed: {register}_absent")
+    with open(options.out, "w") as stream:
+        stream.write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description="broken input copies for the capture self-test")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -78,11 +113,17 @@ def main():
     cut.add_argument("--flops", required=True)
     cut.add_argument("--rtl-next", required=True)
     cut.add_argument("--out", required=True)
+    aliases = commands.add_parser("aliases")
+    aliases.add_argument("--plan", required=True)
+    aliases.add_argument("--case", choices=("swap", "flop", "register"), required=True)
+    aliases.add_argument("--out", required=True)
     options = parser.parse_args()
     if options.command == "swap":
         swap_flops(options)
-    else:
+    elif options.command == "cut":
         cut_input(options)
+    else:
+        break_aliases(options)
 
 
 if __name__ == "__main__":
