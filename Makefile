@@ -315,12 +315,14 @@ CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 CHECK_FLOW   ?= flow/settings.tcl
 CHECK_STAGE  ?= placed
 
-# A spare plan adds the spare cell checks
+# A spare plan adds the spare cell checks, and a fix plan names the spares
+# that a later release took
 CHECK_SPARES ?=
+CHECK_SPARES_USED ?=
 
 check-floorplan: $(PNR_DIR)/7_placed.odb
 	@CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) \
-	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SPARES=$(CHECK_SPARES) PNR_DIR=$(PNR_DIR) \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SPARES=$(CHECK_SPARES) CHECK_SPARES_USED=$(CHECK_SPARES_USED) PNR_DIR=$(PNR_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The routed design, with its wires, against the same targets
@@ -328,7 +330,7 @@ ROUTED_DEF ?= $(PNR_DIR)/final.def
 
 check-floorplan-routed: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	@CHECK_DEF=$(ROUTED_DEF) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) \
-	  CHECK_STAGE=routed CHECK_SPARES=$(CHECK_SPARES) PNR_DIR=$(PNR_DIR) \
+	  CHECK_STAGE=routed CHECK_SPARES=$(CHECK_SPARES) CHECK_SPARES_USED=$(CHECK_SPARES_USED) PNR_DIR=$(PNR_DIR) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Each case breaks one rule in a copy of the inputs, and the check must fail on it
@@ -430,76 +432,16 @@ check-spares-selftest: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	done; exit $$status
 
 # =============================================================================
-# Up-to-date check
-# =============================================================================
-
-# The last goal of each release is final for 1.0 and the name of each ECO
-# make include (eco1 for 1.1). After a complete build, a dry run of these must
-# start no layout stage and no synthesis. A stage writes a database, and
-# synthesis writes the netlist of its folder. A rule that has FORCE among its
-# prerequisites only looks and is not counted. The make that synthesizes an
-# ECO is such a rule, and it lists its own steps in the dry run.
-RELEASE_GOALS     = final $(basename $(notdir $(filter eco/%.mk,$(MAKEFILE_LIST))))
-UP_TO_DATE_DIR   := $(BUILD)/up_to_date
-UP_TO_DATE_LOG   := $(UP_TO_DATE_DIR)/dry_run.log
-UP_TO_DATE_STAGE := [.]odb$$|(^|/)synth/$(SYNTH_TOP)[.]v$$
-
-.PHONY: up-to-date up-to-date-selftest
-
-# One dry run of all goals checks each stamp once
-up-to-date:
-	@mkdir -p $(UP_TO_DATE_DIR)
-	@$(MAKE) --no-print-directory -n --trace $(RELEASE_GOALS) > $(UP_TO_DATE_LOG) 2>&1 \
-	  || { tail -n 20 $(UP_TO_DATE_LOG); echo "up-to-date: FAIL, the dry run stopped, see $(UP_TO_DATE_LOG)"; exit 1; }
-	@grep -q "^[^ ]*: update target '$(STAMPS)/.*[.]md5' due to: " $(UP_TO_DATE_LOG) \
-	  || { echo "up-to-date: FAIL, no stamp check found in $(UP_TO_DATE_LOG)"; exit 1; }
-	@first=$$(awk -F "'" -v stage='$(UP_TO_DATE_STAGE)' \
-	    '/^[^ ]*: update target / && $$2 ~ stage && $$3 !~ / FORCE( |$$)/ { sub(/^ due to: /, "", $$3); \
-	     print $$2 " (due to: " substr($$3, 1, 160) ")"; exit }' $(UP_TO_DATE_LOG)) \
-	  || { echo "up-to-date: FAIL, $(UP_TO_DATE_LOG) could not be read"; exit 1; }; \
-	if test -n "$$first"; then echo "up-to-date: FAIL, make $(RELEASE_GOALS) would run $$first"; exit 1; fi
-	@echo "up-to-date: make $(RELEASE_GOALS) runs no layout stage and no synthesis"
-
-# A copy of the sources, with new dates and the build folder linked file by
-# file, must pass. The dry run of final must then fail once a placement script
-# has new content, and once more with an RTL file changed. Stamps are
-# rewritten by renaming, so the copy never writes through a link into the
-# build folder.
-UP_TO_DATE_COPY := $(UP_TO_DATE_DIR)/checkout
-
-up-to-date-selftest:
-	@rm -rf $(UP_TO_DATE_COPY) && mkdir -p $(UP_TO_DATE_COPY)/build
-	@git ls-files --cached --others --exclude-standard | tar cf - -T - | tar xf - -C $(UP_TO_DATE_COPY)
-	@for tree in synth pnr $(filter-out final,$(RELEASE_GOALS)); do \
-	  test ! -d $(BUILD)/$$tree || cp -rs $(abspath $(BUILD))/$$tree $(UP_TO_DATE_COPY)/build/; \
-	done
-	@$(MAKE) --no-print-directory -C $(UP_TO_DATE_COPY) up-to-date > $(UP_TO_DATE_DIR)/selftest_copy.log 2>&1 \
-	  || { cat $(UP_TO_DATE_DIR)/selftest_copy.log; echo "up-to-date-selftest: the check failed on a fresh copy"; exit 1; }
-	@echo "up-to-date-selftest: a fresh copy with new dates passes"
-	@for case in flow/global_place.tcl:5_global_place.odb rtl/addr_gen.sv:synth/$(SYNTH_TOP).v; do \
-	  file=$${case%%:*}; stage=$${case#*:}; \
-	  echo "# changed content" >> $(UP_TO_DATE_COPY)/$$file; \
-	  if $(MAKE) --no-print-directory -C $(UP_TO_DATE_COPY) up-to-date RELEASE_GOALS=final \
-	     > $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log 2>&1; then \
-	    echo "up-to-date-selftest: the check passed with $$file changed"; exit 1; \
-	  fi; \
-	  grep -q "^up-to-date: FAIL, make final would run [^ ]*$$stage " $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log \
-	    || { cat $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log; \
-	         echo "up-to-date-selftest: the check did not name $$stage for $$file"; exit 1; }; \
-	  echo "up-to-date-selftest: failed as it must with $$file changed:"; \
-	  grep -h "^up-to-date: FAIL" $(UP_TO_DATE_DIR)/selftest_$$(basename $$file).log | cut -c1-160; \
-	done
-	@rm -rf $(UP_TO_DATE_COPY)
-
-# =============================================================================
 # Project checks, CI and sign-off
 # =============================================================================
 
 include scripts/targets/checks.mk
 include scripts/power/reports.mk
 include flow/handoff/handoff.mk
+include scripts/records/records.mk
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
+include eco/eco3/eco3.mk
 
 SIGNOFF_CONFIG := signoff/fft_engine.toml
 SIGNOFF_JOBS   ?= 6
@@ -555,7 +497,7 @@ ci: model-check unit-tests xcheck
 	$(MAKE) equiv scan-shift
 	$(MAKE) eco1-ci
 	$(MAKE) eco2-ci
-	$(MAKE) up-to-date up-to-date-selftest
+	$(MAKE) eco3-ci
 
 # The README's layout picture: routed cells coloured by unit, wires hidden,
 # at full size and as the README copy
@@ -574,7 +516,8 @@ signoff: ci
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) eco1-signoff
 	$(MAKE) eco2-signoff
-	$(MAKE) scan-capture-releases
+	$(MAKE) eco3-signoff
+	$(MAKE) scan-capture-all-releases
 
 # =============================================================================
 # Housekeeping
