@@ -15,6 +15,9 @@ EQUIV_SELFTEST_PORT ?= out_valid
 # synthesis of every earlier release too
 EQUIV_STAGES        ?= $(SYNTH_STAGES)
 
+# A fix plan whose spare flops stand for RTL registers; empty for none
+EQUIV_ALIASES       ?=
+
 EQUIV_IN            := $(EQUIV_DIR)/in
 EQUIV_NETLIST       := $(EQUIV_IN)/$(SYNTH_TOP).v
 EQUIV_REFERENCE     := $(EQUIV_IN)/reference.v
@@ -36,9 +39,10 @@ EQUIV_LIBS          ?= $(foreach vt,R L SL, \
 
 # The RTL ties the scan outputs low and the chains drive them in layout, so
 # both sides leave them out.
-$(EQUIV_NETLIST): $(LAYOUT_NETLIST) tools/strip_ports.tcl
+$(EQUIV_NETLIST): $(LAYOUT_NETLIST) tools/strip_ports.tcl tools/alias_registers.tcl $(EQUIV_ALIASES)
 	@mkdir -p $(@D)
 	@tclsh tools/strip_ports.tcl $< $@ $(EQUIV_REMOVE_PORTS) || { rm -f $@; exit 1; }
+	@test -z "$(EQUIV_ALIASES)" || tclsh tools/alias_registers.tcl $@ $(EQUIV_ALIASES) || { rm -f $@; exit 1; }
 
 $(EQUIV_REFERENCE): $(EQUIV_RTL_FILES) tools/equiv.mk
 	@test -n "$(strip $(EQUIV_RTL_FILES))" || { echo "equiv.mk: no RTL files (design.json or EQUIV_RTL_FILES)" >&2; exit 1; }
