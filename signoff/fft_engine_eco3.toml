@@ -224,5 +224,5 @@ needs = ["build/eco3/pnr/final.def", "build/eco3/pnr/final.v"]
 name    = "overflow_from_bus"
 build   = "python3 tests/faults/eco3_flag_from_bus.py build/eco3/pnr/final.v"
 command = "make race-test RACE_NETLIST=build/eco3/pnr/final.v RACE_LABEL=1.3 RACE_DIR=build/eco3/race_fault"
-says    = "broke the rule"
+says    = "RULE BROKEN"
 needs   = ["build/eco3/pnr/final.v"]
