@@ -385,7 +385,8 @@ check-floorplan-selftest: $(PNR_DIR)/7_placed.odb $(PNR_DIR)/$(ROUTED_STAGE).odb
 SPARE_SELFTEST := $(PNR_DIR)/spare_selftest
 SPARE_CASES    := clean:spare_cells,spare_clusters,spare_ties,spare_reach_control,spare_reach_all \
                   keepout:spare_clusters window:spare_clusters floating:spare_ties wired:spare_ties \
-                  removed:spare_cells reach:spare_reach_control,spare_reach_all
+                  removed:spare_cells reach:spare_reach_control,spare_reach_all \
+                  $(if $(CHECK_SPARES_USED),clean:spare_used unwired:spare_used)
 
 check-spares-selftest: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	@test -s "$(CHECK_SPARES)" || { echo "check-spares-selftest: CHECK_SPARES names no spare plan"; exit 1; }
@@ -403,6 +404,12 @@ check-spares-selftest: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	test -n "$$name" || { echo "check-spares-selftest: no spare gate in $(ROUTED_DEF)"; exit 1; }; \
 	sed -e "/^ *- $$name /d" -e "s/ ( $$name [A-Z0-9]* )//g" $(ROUTED_DEF) > $(SPARE_SELFTEST)/removed.def; \
 	echo "$$name removed"
+	@if test -n "$(CHECK_SPARES_USED)"; then \
+	  name=$$(sed -n 's/^ *{{\(spare_[^}]*\)} A {.*/\1/p' $(CHECK_SPARES_USED) | head -n 1); \
+	  test -n "$$name" || { echo "check-spares-selftest: no used spare input in $(CHECK_SPARES_USED)"; exit 1; }; \
+	  sed -e "s/ ( $$name A )//" $(ROUTED_DEF) > $(SPARE_SELFTEST)/unwired.def; \
+	  echo "$$name/A taken off its net"; \
+	fi
 	@status=0; \
 	for case in $(SPARE_CASES); do \
 	  name=$${case%%:*}; items=$${case#*:}; \
@@ -410,7 +417,8 @@ check-spares-selftest: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	  plan=$(CHECK_SPARES); \
 	  case $$name in clean) def=$(ROUTED_DEF) ;; reach) def=$(ROUTED_DEF); plan=$(SPARE_SELFTEST)/reach.tcl ;; esac; \
 	  CHECK_DEF=$$def CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SETTINGS=$(CHECK_FLOW) CHECK_STAGE=routed \
-	    CHECK_SPARES=$$plan PNR_DIR=$(PNR_DIR) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	    CHECK_SPARES=$$plan CHECK_SPARES_USED=$(CHECK_SPARES_USED) PNR_DIR=$(PNR_DIR) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	    > $(SPARE_SELFTEST)/$$name.log 2>&1; \
 	  for item in $$(echo $$items | tr , ' '); do \
 	    if [ $$name = clean ]; then \
