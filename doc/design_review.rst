@@ -316,11 +316,13 @@ findings.
        that event can be taken from either side of the clear and disagree.
        The cause is in 1.0; the rule that OVERFLOW equals the OR of the
        bits is new in 1.1.
-     - No RTL change: the transfer is lost to the reset in 1.0 as well. The
-       interface states the outcome (Table 4, core reset as a done event is
-       taken).
-     - not testable in RTL simulation, which has no delays; listed in the
-       README
+     - No RTL change in 1.1: the transfer is lost to the reset in 1.0 as
+       well. Closed in release 1.3 (section 4): the flags of an event are
+       set from one sample of the per-pass bits, and OVERFLOW is their OR
+       after the sample flops.
+     - gate-level race test on the 1.2 and 1.3 netlists (``make
+       race-test-releases``): 128 of 1,584 trials break the rule on 1.2,
+       none on 1.3
 
 The reviewer also noted that the description placed the bank input
 register one edge early (the flag times it gave were right), that
@@ -329,3 +331,140 @@ new registers had none (synthesis gave it no clock gate, and the ECO's
 comparison found no clock change), and that section 8.3 of the
 specification did not yet list the per-pass flags on the done bus. The
 last was fixed.
+
+4. Release 1.3
+==============
+
+Release 1.3 fixes V2 in the metal layers of the 1.2 layout (specification,
+section 16). The fix changes the done crossing, so it was reviewed by a
+reviewer who had no part in it and had only the requirements, the
+specification's section on the fix as planned, the interface, the RTL
+patch and the 1.1 register port. The reviewer simulated the patched
+register port beside the unpatched one with a bench of its own: a core
+reset in 37 ps steps from 1.8 ns before to 14 ns after an event, with the
+bus cleared with the section's skews and with random skews up to 9 ns, and
+framing-error events (1,284 trials, the rule held in all, against 63 breaks
+unpatched), W1C writes in the cycle before, of and after the accept edge,
+40 back-to-back events, a register reset alone in 61 ps steps and the ID
+and read paths. The gate-level description was checked on paper; the
+netlist, the layout and the timing were not seen. Table 4 gives the
+findings.
+
+.. list-table:: Table 4. Review findings on release 1.3
+   :header-rows: 1
+   :widths: 6 9 33 33 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - medium
+     - The plan gave no new outcome for a core reset as a done event is
+       taken, and did not list the new ID. In simulation the event is lost,
+       counted with no flags, counted with part of its pass bits,
+       counted without FRAME_ERROR or with a mixed DONE_SEQ, or taken whole.
+     - The interface gives the ID 0x46465403 (Table 2) and the new row of
+       Table 4, with the outcomes above.
+     - bench ``crossing``, whose core-reset sweep checks every event
+       against the row; gate-level race test
+   * - W2
+     - low
+     - FRAME_ERROR, DONE_SEQ and BUSY are still taken from the bus at the
+       accept edge, one edge after the overflow sample, so the plan's "every
+       flag of one event" was too wide. A framing event met by a clear
+       between the two edges is counted without FRAME_ERROR.
+     - The specification now says every overflow flag, and the interface's
+       row gives the later edge of FRAME_ERROR and DONE_SEQ. Their window
+       is that of 1.2, and no rule ties them to the overflow flags, so no
+       spare flop is spent on them.
+     - race test, which takes FRAME_ERROR and DONE_SEQ only from values
+       that were on the bus
+   * - W3
+     - medium
+     - The stability of the sample needs the 740.7 ps bound on every path
+       from the bus to the spare-named sample flops, which the plan did
+       not show.
+     - The bound is set between the clocks, so it covers the sample flops:
+       159 to 177 ps at SS (specification, section 16.2). Sign-off's
+       crossings check takes them as qualified by the synchronized toggle.
+     - sign-off ``slack`` and ``crossings``; ``done_bus_arrival.tcl`` on the
+       1.3 layout
+   * - W4
+     - low
+     - If the accept's rise reached the multiplexer inside the hold window
+       of the sample edge, the flops would keep the previous edge's bits;
+       the rule would still hold, so neither rule check would notice.
+     - A plain ``reg_clk`` hold path: 41 ps or more at FF in the final
+       stage of the layout.
+     - sign-off ``slack`` (hold at FF); bench compares each event's flags
+       with the model
+   * - W5
+     - note
+     - A clear can land at the sample edge itself, and the sample must then
+       settle before the accept edge.
+     - The specification states the case and the 3.2 ns left to settle.
+     - argument only
+   * - W6
+     - low
+     - The ID bit relies on the read term holding the access, write and
+       reset qualifiers; otherwise a write to 0x0000 or a read in a reset
+       cycle would set read data without an acknowledge.
+     - The specification gives the term's function (access, no write, no
+       register reset, address 0) and where pin C sits.
+     - equivalence of the 1.3 netlist with the RTL; bench ``regport``
+   * - W7
+     - low
+     - With OVERFLOW formed as the OR of the sample, the bench's rule check
+       cannot fail in the RTL.
+     - The bench's model holds each event to the rule, and the bench
+       compares OVERFLOW and every OVERFLOW_PASS bit with the model at each
+       status snapshot that isolates one done event, taken after every
+       event. Each run prints how many events were isolated (crossing 90 of
+       105, regport 56 of 121, wrap 303 of 65,545: events at full rate come
+       faster than three register reads). It fails on a register port that
+       takes OVERFLOW from the bus and the pass bits from the sample.
+     - bench, all runs; a trial with that register port (11 errors); the
+       events that no snapshot isolates are open, listed in the README
+   * - W8
+     - low
+     - The race test forces bus bits and applies no real reset, so the
+       toggle's clear, ``link_rst``, DONE_COUNT, ABORTED and BUSY are not
+       exercised at gate level, and X from timing checks is not judged.
+     - Real resets are swept in the RTL bench; the gate-level test runs
+       without delays, so it makes no X. A gate-level sweep of real resets
+       with SDF is not run.
+     - bench ``crossing``; open, listed in the README
+   * - W9
+     - minor
+     - Table 20's bound did not follow from its derivation, and the scan net
+       count was not derived.
+     - The nets are counted by class and the bound is 104 rounded up to the
+       next ten.
+     - sign-off ``goals`` (nets_rerouted)
+   * - W10
+     - note
+     - Leaves 7, 13 and 14 gain sinks, the old leaves lose one, and six
+       ungated flops are added.
+     - Checked in the 1.3 sign-off run and the gated-flop check.
+     - sign-off ``clocks``; ``make eco3-targets``
+   * - W11
+     - note
+     - Only the link out of a sample flop shares a leaf, and the inversions
+       of the chains were not stated.
+     - Shift-mode hold is judged on every link; the chain file gives the
+       inversion parity, and chains 7 to 13 hold 980 flops.
+     - sign-off ``slack`` (shift mode); scan shift simulation
+   * - W12
+     - note
+     - The core's ``done_overflow`` flop and the old inverter stay in the
+       layout with nothing observable behind them.
+     - The specification says how the checks treat them.
+     - equivalence; scan capture test
+   * - W13
+     - minor
+     - Section 16.1 claimed the reverse disagreement from arrival figures
+       that do not show it.
+     - Reworded.
+     - specification, section 16.1

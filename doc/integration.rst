@@ -302,3 +302,45 @@ those layers stay valid; its LEF pins stay as they are. Such a release
 brings a new Liberty, netlist and SPEF, and a chain that takes a spare
 flop grows by one flop and one inversion, which the chip's scan patterns
 must follow.
+
+12. Release 1.3
+===============
+
+Release 1.3 reads ID 0x46465403 and takes the overflow flags of a done
+event from one sample of the bus, so that a core reset that meets the event
+can no longer leave STATUS.OVERFLOW and OVERFLOW_PASS in disagreement (the
+interface specification, sections 3.2 and 5). It was made in the metal
+layers of the routed 1.2 layout with 22 of its spare cells (the
+specification, section 16): no cell was added, removed, moved or resized.
+The chip takes 1.3 by replacing the views of 1.2 with those that ``make
+eco3-handoff`` builds into build/eco3/handoff. The LEF and both Liberty
+views are committed in views/eco3. Table 8 gives what differs for the
+chip.
+
+.. table:: Table 8. Views of 1.3 against 1.2
+
+   ==========================  ==============================================
+   Item                        1.3 against 1.2
+   ==========================  ==============================================
+   LEF abstract                equal to 1.2's but for its header line, pins
+                               and size equal to 1.0's (``make eco3-lef-pins``)
+   Liberty at SS and FF        new build; area and leakage equal (3.39 mW at
+                               SS, 2.62 mW at FF)
+   netlists                    the same cells; 22 spares wired into the
+                               function, 42 spare flops still unused
+   SPEF, GDS                   new build from the 1.3 database
+   mask layers                 M2 to M7 and V1 to V6 differ, every other
+                               layer is equal (``make eco3-gds-xor``)
+   SDC                         rebuilt from the same constraints
+   scan chains                 11 of 980 flops and 5 of 979; the six sample
+                               flops are in chain 7, which still starts with
+                               the ``reg_clk`` flops and crosses once
+   ==========================  ==============================================
+
+The layer XOR of the two GDS files found differing shapes on M2 (409), V1
+(202), V2 (648), M3 (475), V3 (367), M4 (268), V4 (200), M5 (159), V5
+(125), M6 (69), V6 (29) and M7 (14), and none on the 33 other layers and
+datatypes, the pin and label layers included. The chip's masks below M2
+and above M7 therefore stay valid. The chains' lengths and inversions
+change, so the chip's scan patterns must be rebuilt from the 1.3 chain
+file.

@@ -123,7 +123,7 @@ core reset alone leaves CONFIG and SHIFT unchanged.
    =======  =============  ======  ==========  ============================================
    Address  Name           Type    Reset       Contents
    =======  =============  ======  ==========  ============================================
-   0x0000   ID             RO      0x46465402  block identifier and version
+   0x0000   ID             RO      0x46465403  block identifier and version
    0x0004   CONFIG         RW      0x00002A07  [3:0] LENGTH code, [4] INVERSE, [15:8] LINES
    0x0008   SHIFT          RW      0x00000000  [2i+1:2i] right shift of pass i, i = 0 to 5
    0x000C   CONTROL        WO      --          write 1 to bit 0 to start a batch; reads 0
@@ -161,6 +161,8 @@ when a done batch saturated at least one value in its pass i, numbered as
 the SHIFT fields, and bits [31:6] read 0. Its bits are set in the same
 ``reg_clk`` cycle and by the same rules as STATUS.OVERFLOW, so at each done
 event STATUS.OVERFLOW is set exactly when the batch sets at least one bit.
+Both are taken from one sample of the event's per-pass flags, so the rule
+holds also for an event that a core reset meets.
 A value belongs to the pass that computed it, whatever cycle its flag
 leaves the lanes in, and to the batch that the pass belongs to. A batch
 ended by a framing error sets no bit. Each bit is a W1C flag of its own, so
@@ -269,7 +271,10 @@ Table 4 gives the outcome wherever requests can meet.
                                             batch's result set is read out
    reset during a crossing transfer         both ends are cleared; the transfer is lost and
                                             the register side reports ABORTED (core reset)
-   core reset as a done event is taken      the event's flags may be taken partly before and
-                                            partly after the core clears them, so OVERFLOW
-                                            and OVERFLOW_PASS may disagree for that event
+   core reset as a done event is taken      the event is lost as in the row above, or counted
+                                            with each OVERFLOW_PASS bit as the batch set it
+                                            or cleared and OVERFLOW set exactly when one of
+                                            them is; FRAME_ERROR and each DONE_SEQ bit are
+                                            taken one ``reg_clk`` cycle later than the
+                                            overflow flags, each before or after the clear
    =======================================  =================================================
