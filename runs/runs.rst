@@ -70,6 +70,8 @@ are estimates. Runs marked with a record have a page in this folder.
    r49  5082b1c   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +617    r50
    r50  090b6f3   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +617    r50
    r51  16ba8c4   release        +13.3     0         +7.7   47        0    63.49%  +617    r51
+   r52  c83d12f*  ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +0      r53
+   r53  69987f2   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +0      r53
    ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -91,3 +93,9 @@ Runs r47 to r50 are the release 1.2 spare ECO on the routed database of
 r45 (the 1.1 layout). Cells gives the spare and tie cells added, and Area
 the routed utilization by the floorplan check. r51 rebuilt 1.0, 1.1 and
 1.2 from a clean checkout and ran all three sign-off configurations.
+
+Runs r52 and r53 are the release 1.3 metal-only fix on the routed
+database of r50 (the 1.2 layout), with no cell added, so Cells gives +0.
+r52 ran the plan's trials on uncommitted scripts, whose final form
+c95cbf3 committed; r53 ran the whole sign-off of that layout at the release
+bars.

@@ -68,3 +68,26 @@ fft_engine_eco2,setup_slack_ns,0.019384
 fft_engine_eco2,synth_cells,72056
 fft_engine_eco2,timed_endpoints,67617
 fft_engine_eco2,wire_length_um,713549
+fft_engine_eco3,bench_batch60_cycles,3250
+fft_engine_eco3,bench_batch64_cycles,5200
+fft_engine_eco3,bench_halfrate_from_ns,235
+fft_engine_eco3,bench_halfrate_to_ns,8059
+fft_engine_eco3,bench_idle_from_ns,355
+fft_engine_eco3,bench_idle_to_ns,3319
+fft_engine_eco3,bench_quiet64_from_ns,4651
+fft_engine_eco3,bench_quiet64_to_ns,8995
+fft_engine_eco3,bench_workload_from_ns,2220
+fft_engine_eco3,bench_workload_to_ns,8033
+fft_engine_eco3,cell_area_um2,13365.5
+fft_engine_eco3,core_area_um2,20444.1
+fft_engine_eco3,die_area_um2,44836.4
+fft_engine_eco3,excepted_endpoints,180
+fft_engine_eco3,exceptions,13
+fft_engine_eco3,hold_slack_ns,0.007241
+fft_engine_eco3,max_delays_ns,0.7407
+fft_engine_eco3,period_ns,0.7407
+fft_engine_eco3,power_mw,99.2355
+fft_engine_eco3,setup_slack_ns,0.019378
+fft_engine_eco3,synth_cells,72265
+fft_engine_eco3,timed_endpoints,67641
+fft_engine_eco3,wire_length_um,714182
