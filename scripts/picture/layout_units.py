@@ -53,6 +53,7 @@ CATEGORIES = [
     ("repair",     "repair, port, scan buffers",  0x7a7a7a,
      r"^(rebuffer|remap|input|output|load_slew|split|wire|max_length|scan_enable_buffer|scan_lockup)"),
     ("eco1",       "cells of the 1.1 ECO",        0x00a0a0, r"^eco1_"),
+    ("spare_used", "spares used by a fix (framed)", 0xff7f00, r"(?!)"),
     ("spare",      "spare cells and ties (boxed)", 0x0000ff, r"^spare_"),
     ("other",      "other cells",                 0xff8080, r"."),
 ]
@@ -161,11 +162,12 @@ def read_def(path):
 # Picture
 # =============================================================================
 
-def classify(design, sizes, blocks):
+def classify(design, sizes, blocks, used=frozenset()):
     patterns = [(key, re.compile(pattern)) for key, _, _, pattern in CATEGORIES]
     boxes = {key: [] for key, _, _, _ in CATEGORIES}
     boxes["fill"] = []
     boxes["clusters"] = {}
+    boxes["used_clusters"] = {}
     srams = []
     unknown = sorted({master for _, master, _, _, _ in design["components"] if master not in sizes})
     if unknown:
@@ -187,6 +189,10 @@ def classify(design, sizes, blocks):
             if key == "spare":
                 cluster = ESCAPE.sub(r"\1", name).split("_")[1]
                 boxes["clusters"][cluster] = boxes["clusters"].get(cluster, db.Box()) + box
+                if ESCAPE.sub(r"\1", name) in used:
+                    boxes["spare"].pop()
+                    boxes["spare_used"].append(box)
+                    boxes["used_clusters"][cluster] = boxes["used_clusters"].get(cluster, db.Box()) + box
             if key == "other" and len(boxes[key]) <= 5:
                 print(f"layout_units: unclassified cell {name} ({master})", file=sys.stderr)
     return boxes, srams
@@ -307,6 +313,12 @@ def render(design, boxes, srams, run, width, output):
         for box in boxes["clusters"].values():
             cluster_shapes.insert(box.enlarged(round(0.4 * text_size)))
 
+    # Spares that a fix took: one thick frame around those of each cluster
+    if boxes["spare_used"]:
+        used_shapes = new_layer(0xff7f00, 0xff7f00, 1, 5)
+        for box in boxes["used_clusters"].values():
+            used_shapes.insert(box.enlarged(round(1.2 * text_size)))
+
     text_shapes = new_layer(0x000000, 0x000000)
 
     # SRAM names, sized to fit the narrowest macro
@@ -321,6 +333,8 @@ def render(design, boxes, srams, run, width, output):
     title = f"{design['name']}, run {run}: routed cells coloured by unit, wires hidden"
     if boxes["clusters"]:
         title = f"{design['name']}, run {run}: cells by unit, spare clusters boxed"
+    if boxes["spare_used"]:
+        title = f"{design['name']}, run {run}: cells by unit, spares boxed, fix framed"
     text(text_shapes, title, die.left, die.top + margin + 0.9 * text_size, 1.1 * text_size)
 
     # Legend
@@ -386,6 +400,7 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--copy", help="reduced copy for the README")
     parser.add_argument("--copy-width", type=int, default=800)
+    parser.add_argument("--used", help="fix plan whose pin edits name the spares it uses")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -402,7 +417,16 @@ def main():
 
     sizes, blocks = read_lef_sizes(lefs)
     design = read_def(arguments.def_file)
-    boxes, srams = classify(design, sizes, blocks)
+    used = set()
+    if arguments.used:
+        if not os.path.isfile(arguments.used):
+            fail(f"cannot read {arguments.used}")
+        used = set(re.findall(r"^\s*\{\{(spare_[^}\s]+)\}", open(arguments.used).read(), re.M))
+        if not used:
+            fail(f"{arguments.used} names no spare")
+    boxes, srams = classify(design, sizes, blocks, used)
+    if used and len(boxes["spare_used"]) != len(used):
+        fail(f"{len(used)} spares in {arguments.used}, {len(boxes['spare_used'])} of them in the layout")
     if not srams:
         fail("no SRAM macros (LEF CLASS BLOCK) in the design")
 
