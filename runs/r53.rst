@@ -132,7 +132,14 @@ the 83 that the edits touched and 12 neighbours, within the estimate of
 README lists.
 
 The same layout was rebuilt from a clean checkout of 69987f2 by CI: its
-final DEF has the checksum of the r52 DEF.
+final DEF has the checksum of the r52 DEF. In that clone, brought to
+1f62db7, ``make eco3-signoff SIGNOFF_ARGS=--release`` (62 min) passed every
+own check of Table 3 and 30 sign-off checks with the same figures; lock
+was not applicable outside the project's folder, and ``record`` failed::
+
+    error run: runs/signoff.csv has no row for fft_engine_eco3: run once with --record, and commit it
+
+The row was committed after 1f62db7, at 99d97c2.
 
 6. Own checks of the 1.3 layout
 ===============================
@@ -167,6 +174,11 @@ Table 3 gives the project's checks on the r52 layout.
 
 The six sample flops are ungated, so the share of flops behind clock gates
 fell from 98.80% to 98.76%.
+
+The floorplan check now takes a fix plan's used spares, and the capture and
+equivalence recipes changed too, so 1.2's configuration ran its faults
+again (``--only faults,lock``): 4 of 4 caught, and ``lock`` passed for all
+four configurations.
 
 7. Not run or left open
 =======================
