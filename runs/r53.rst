@@ -180,6 +180,13 @@ equivalence recipes changed too, so 1.2's configuration ran its faults
 again (``--only faults,lock``): 4 of 4 caught, and ``lock`` passed for all
 four configurations.
 
+A dry run (``make -n``) of each release's goal after the complete build,
+once, started no layout stage and no synthesis. ``final`` listed its
+floorplan check and clock report, which always run, and the write of the
+layout SDC wrapper; ``eco1``, ``eco2`` and ``eco3`` listed the copy of the
+patched sources, whose doc/ files had changed, and the 1.1 synthesis
+sub-make, which only compares its inputs.
+
 7. Not run or left open
 =======================
 
