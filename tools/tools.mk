@@ -103,12 +103,15 @@ $(SYNTH_SETTINGS): $(if $(SYNTH_CHANGED),FORCE)
 # Each input counts by its content stamp, so a restored build folder is not
 # synthesized again for a fresh checkout alone. A warning on the constraints
 # fails the step, since gatesyn only warns where a line can't be run.
+# gatesyn lets an SDC file read only below its own folder and a few others;
+# DESIGN_HOME adds the checkout, so that the grade's mode files may source
+# the released engine's shared constraints.
 $(SYNTH_NETLIST): $(foreach file,$(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl,$(call stamp,$(file))) \
                   $(SYNTH_SETTINGS)
 	@test -n "$(strip $(RTL_FILES))" || { echo "tools.mk: no RTL files (design.json or RTL_FILES)" >&2; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_STAGES) $@
-	$(SYNTH_ENV) /usr/bin/time -v $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_LOG) 2>&1 \
+	$(SYNTH_ENV) DESIGN_HOME='$(CURDIR)' /usr/bin/time -v $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_LOG) 2>&1 \
 	  || { rm -f $@; tail -n 30 $(SYNTH_LOG) >&2; exit 1; }
 	@! grep -n -E 'SDC-[0-9]+' $(SYNTH_LOG) \
 	  || { rm -f $@; echo "tools.mk: the constraints did not read cleanly" >&2; exit 1; }
