@@ -1,0 +1,48 @@
+# =============================================================================
+# stage.tcl: one released layout stage run with the grade's settings
+# =============================================================================
+
+# GRADE_STAGE names a released stage script. It reads flow/settings.tcl
+# through flow/common.tcl; the grade's settings are read right after it, so
+# that each value the grade changes takes the released one's place and every
+# other setting stays the released engine's. The grade's own stages run
+# through here too, so that all of them see one set of settings.
+
+set grade_settings [file normalize [file join [file dirname [info script]] settings.tcl]]
+
+rename source released_source
+proc source {args} {
+    set result [uplevel 1 [list released_source {*}$args]]
+    set path [file normalize [lindex $args end]]
+    if {[file tail $path] eq "settings.tcl" && $path ne $::grade_settings} {
+        uplevel #0 [list released_source $::grade_settings]
+    } elseif {[file tail $path] eq "common.tcl"} {
+        grade_stage_inputs
+    }
+    return $result
+}
+
+# A released stage reads the stage before it by name. Where the grade puts a
+# stage of its own between two released ones, grade_inputs in the settings
+# maps the released script's input to that stage's database.
+proc grade_stage_inputs {} {
+    set script [file rootname [file tail $::env(GRADE_STAGE)]]
+    if {![info exists ::grade_inputs] || ![dict exists $::grade_inputs $script]} {
+        return
+    }
+    rename ::read_stage ::released_read_stage
+    proc ::read_stage {name {corners slow}} {
+        set script [file rootname [file tail $::env(GRADE_STAGE)]]
+        set map [dict get $::grade_inputs $script]
+        if {[dict exists $map $name]} {
+            puts "grade: $script reads [dict get $map $name] in place of $name"
+            set name [dict get $map $name]
+        }
+        released_read_stage $name $corners
+    }
+}
+
+if {![info exists ::env(GRADE_STAGE)] || ![file exists $::env(GRADE_STAGE)]} {
+    error "stage.tcl: GRADE_STAGE names no stage script"
+}
+released_source $::env(GRADE_STAGE)
