@@ -468,3 +468,257 @@ findings.
        that do not show it.
      - Reworded.
      - specification, section 16.1
+
+5. 1.5 GHz grade
+================
+
+The 1.5 GHz grade lays out the function of release 1.3 anew and closes it
+at 666.6 ps (specification, section 17). It changes the timing budgets and
+the power grid, so it was reviewed before layout by a reviewer who had no
+part in it and had only the requirements, the grade's sign-off limits,
+section 17 of the specification with the released sections that it cites
+(Table 7, sections 11, 12 and 15) and the integration datasheet. The
+reviewer recomputed the specification's Tables 21, 23, 24, 25 and 27 and
+worked the failing paths of its Table 22 through the repair, clock, hold
+and floorplan plans. The grade's scripts, netlists and layout were not
+seen. Table 5 gives the findings with the make target or sign-off check
+that will show each one met. All stay open until the grade's layout is
+done.
+
+.. list-table:: Table 5. Review findings on the 1.5 GHz grade
+   :header-rows: 1
+   :widths: 5 8 32 30 19 6
+
+   * - Id
+     - Severity
+     - Failing case
+     - Required of the plan
+     - Covered by
+     - State
+   * - G1
+     - serious
+     - Section 17.9 keeps the RTL of 1.3 because the first placement has
+       +13.2 ps at 666.6 ps. That slack is taken before the clock tree,
+       with ideal clocks, no SRAM clock offset, no hold cells or spares and
+       estimated wires. The same RTL, laid out for 740.7 ps and timed with
+       propagated clocks and extracted wires, misses 666.6 ps by 48.7 to
+       56.3 ps on 823 lane endpoints (Table 22), and ideal clocks hide the
+       cause of G2.
+     - The decision on the RTL is taken at the clock tree stage and again
+       on the routed grade, timed at SS with propagated clocks, OCV and
+       uncertainty after the SLVT swap. The rule is that the RTL of 1.3
+       stays only if setup slack is not negative there with SLVT within
+       35%, and that a retiming patch under section 17.9 follows otherwise.
+     - timing reports of ``make g15-cts`` and ``make g15-route``, sign-off
+       ``slack``
+     - open
+   * - G2
+     - serious
+     - In the 1.3 layout at 666.6 ps ``out_ready`` reaches 24 clock-gate
+       enables of ``line_out`` 7.5 ps late. Table 21 budgets the output
+       stream only as data leaving a register. A gate enable is checked at
+       the gate's clock pin, which lies higher in the tree than the
+       registers whose mean arrival the 370 ps is counted from, and clock
+       gates are kept out of the SLVT swap.
+     - Table 21 gets a row for ``out_ready`` to the gate enables, whose
+       budget is 666.6 ps less 370 and 22 ps, less the lead of the gate's
+       clock over the registers' mean and the gate's setup. The plan names
+       the fix, which can be SLVT on the path's logic, the ``line_out``
+       gates placed near the east edge, or an RTL change under section 17.9
+       that keeps the output stream's behaviour.
+     - sign-off ``slack`` (``out_ready`` endpoints at SS) and ``sdc``
+       (370 ps kept)
+     - open
+   * - G3
+     - moderate
+     - Table 23 counts the cells of one worst path for each failing
+       endpoint, which gives 6.58% SLVT. In the lane multipliers and adders
+       many paths into one endpoint lie within 56 ps of the worst, and
+       each must be made faster. Section 8.4 records a repair that
+       turned a fifth of the cells to SLVT for a 53 ps miss in the lanes,
+       three times the estimate. The plan does not say what happens when
+       the swap reaches its 4,000 paths a group with paths still failing.
+     - The plan gives the share as a range up to the figure of section 8.4
+       and shows both ends under the 35% limit. The stage reports the SLVT
+       share and the worst slack after the swap, and a path still failing
+       at that point leads to section 17.9. The idle and half-rate ratios
+       are measured with the SLVT leakage in place.
+     - ``make g15-targets`` (SLVT share, idle and half-rate ratios), ``make
+       g15-power-reports``, sign-off ``slack``
+     - open
+   * - G4
+     - minor
+     - Tables 22 and 23 come from the same timing of the 1.3 layout, yet
+       the classes of Table 22 hold 941 failing endpoints and the units of
+       Table 23 hold 1,023. The butterflies differ by 48 (871 against
+       823), the control units by 31 and the banks by 3. Failing endpoints
+       that fall in no class are not shown, so the claim that the other
+       classes meet 666.6 ps is not proved.
+     - Each failing endpoint falls in a class, with a last class for the
+       rest, and both tables give the same total.
+     - ``make grade-paths`` (class totals against the endpoint count)
+     - open
+   * - G5
+     - serious
+     - The outline of 1.3 holds the grade within 62.5 to 63.5% only for a
+       growth g of 14.8 to 18.7% (Table 24). The releases measured 0.175 to
+       0.191 at 740.7 ps (Table 9), and with the 0.191 of r37 the grade
+       fills 63.61%. The 62.03% of the first placement leaves out the
+       spares (0.16 points), the tree and the hold cells. The fallback
+       outline moves the pins and, at 35% of a new width, the keep-out, so
+       sign-off ``frozen`` fails on outline and pins against the 1.3 layout,
+       and the chip must change its floorplan to keep its monitor, which has
+       a fixed place, inside the keep-out.
+     - The plan decides before layout which rule wins when the growth
+       leaves the band. Keeping the outline means a budget of 13,187.5 um2
+       of routed standard cells that repair and hold cells must stay
+       within, measured at each stage. A new outline means a [frozen]
+       table that keeps ports and pin order only, and new pin and keep-out
+       coordinates in the integration datasheet.
+     - ``make g15-route-check`` (utilization on the routed layout), sign-off
+       ``frozen`` and ``goals`` (die_area_um2), ``make g15-lef-pins``
+     - open
+   * - G6
+     - serious
+     - The grade lets SRAM clock taps reach 110 um (section 17.7). The
+       released 80 um comes from item S5, where taps up to 150 um left a
+       port register 98 ps from the mean at SS against the 37 ps that the
+       clocking rules allow. At 666.6 ps the output data of 1.3 leave with
+       +16.1 ps, so an output register clocked more than 16.1 ps later than
+       in 1.3 fails its budget, which the 37 ps rule alone does not prevent.
+     - The 80 um reach is kept for any net that also clocks a port
+       register, or the plan shows with 110 um that all port registers stay
+       within 37 ps of the mean at SS and the port paths keep their
+       slack. The clock tree stage stops on a port register beyond the
+       rule, as it stops on an SRAM beyond -40 ps.
+     - ``make g15-clock-report`` (spread at port registers), ``make
+       g15-sram-clock-offset``, sign-off ``clocks`` and ``slack``
+     - open
+   * - G7
+     - moderate
+     - Section 17.3 places the SLVT swap after the setup repair of the
+       placement and clock tree stages, and section 17.6 repairs hold from
+       the clock tree stage on, but neither puts the swap before or after
+       hold repair. An SLVT cell is faster at FF as well, so a swap after
+       hold repair shortens the hold paths through the swapped cells, and
+       the repair keeps only 5 ps of margin at FF.
+     - Hold repair runs after the last SLVT swap of each stage, and the
+       final stage reports hold at FF after the last setup change.
+     - sign-off ``slack`` (hold at FF in both modes), ``make
+       g15-hold-buffers``
+     - open
+   * - G8
+     - moderate
+     - Where one endpoint has a short path for hold and a long one for
+       setup, a hold cell at the endpoint delays both. The write-crossbar
+       path of Table 22 carries three hold cells of 106 ps and misses by
+       2.4 ps, and with 74.1 ps less on every path more endpoints fall in
+       this case. Setup repair after hold repair cannot take such cells
+       out, and Table 26 gives counts to compare with but no bound.
+     - The plan names the fix for an endpoint whose hold cells exceed its
+       setup slack (hold cells on the short branch only, or a clock change
+       at the capture register) and gives a bound for each class of
+       Table 26. The report lists the endpoints that carry hold cells and
+       fail setup at SS.
+     - ``make g15-hold-buffers`` (bounds by class, endpoints in conflict),
+       sign-off ``slack``
+     - open
+   * - G9
+     - moderate
+     - Section 17.8 fixes 16 control and 33 datapath clusters, while the
+       tile rule of section 15.4 (a control tile holds at least 100 flops
+       of the control units) takes its count from the placement, so the
+       grade's own placement can give another count. The reach bounds of
+       21 and 26 um were measured on the 1.1 layout, not derived. A flop
+       at the corner of a datapath tile lies 24.9 um from its centre, so a
+       control-unit flop there misses 21 um, and a centre moved off the
+       keep-out can miss 26 um.
+     - The count of each cluster kind and both reach bounds are derived
+       from the grade's placement before the spares are placed, with a
+       control cluster added near any control-unit flop beyond the bound.
+       Table 14 is counted again on that placement (at least 10 spare
+       flops and 40 spare gates within 25 um of the flops of each control
+       unit).
+     - ``make g15-spares`` (stage report), ``make g15-route-check`` (reach,
+       windows, ties, outputs and cell count, with self-tests)
+     - open
+   * - G10
+     - moderate
+     - Section 17.5 reaches 1.3% by scaling sign-off's 2.2% by the
+       estimate's ratio of 4.68 to 8.10 mV, which assumes that all of
+       sign-off's drop lies in the straps that the grade changes. The
+       estimate's 7.05 mV is 1.12% of 0.63 V, while sign-off's 1.97% in r37
+       was 13.8 mV of 0.7 V (integration datasheet, section 4), so the
+       estimate models about half of the drop. Its power is also split
+       unlike sign-off's, with 56 mW of cells and 70 mW of SRAMs against
+       about 35 and 84 mW (the datasheet's full load of 106.8 mW, 75.3 mW of
+       it in the SRAMs, scaled to 666.6 ps). If the grade gains only the
+       3.42 mV that the estimate shows, it reaches about 1.7%.
+     - The plan puts the estimate and sign-off's figure on one supply and
+       one split of power, gives the drop for the case in which only the
+       estimate's 3.42 mV is gained, and names the next change to the grid
+       (the M5 straps or the M6 pitch) for a routed drop over 2%.
+     - sign-off ``ir`` (each rail), ``power`` and ``faults``
+       (``vdd_m7_straps_removed``)
+     - open
+   * - G11
+     - minor
+     - The straps at 5.4 um take about 13% of the M7 tracks against about
+       7%, and their cost is to be read from the congestion report with no
+       figure that fails it. M6 and M7 are the only layers across the
+       keep-out, M7 carries the north row's clock risers, and the M7 pins
+       of the north edge stay where 1.3 put them, so a pin on a track that
+       a new strap takes loses its straight access into the core.
+     - The plan gives the pass figure (no global-route overflow on M6 and
+       M7, no router violation) and checks that each M7 pin of 1.3 has a
+       free track into the core between the new straps.
+     - ``make g15-route-check`` (the router's check), sign-off ``routing``
+       and ``frozen`` (pins)
+     - open
+   * - G12
+     - serious
+     - The integration datasheet says nothing of the grade. Its budgets
+       (Table 3), clock insertion (Table 4), grid (M7 at 21.6 um), power
+       and scan chains are those of 1.0 to 1.3. A chip that takes the grade
+       as it took 1.3, by replacing the views, keeps a tree balanced for a
+       mean insertion of 346.2 ps at SS, so any change in the grade's new
+       tree comes off the 300 and 370 ps of the chip's port paths. The
+       supply current rises from about 176 to 200 mA (section 17.5), which
+       adds to the chip's own drop to the M8 pins, and the grade reads the
+       ID of 1.3, so firmware cannot tell the two apart.
+     - A section for the grade gives its views against 1.3, as Table 8
+       gives 1.3 against 1.2: LEF pins and size, Liberty at SS and FF, the
+       budgets at 666.6 ps, clock insertion and spread at SS, TT and FF,
+       power by workload, supply current and static drop, the chain file
+       and the shared ID.
+     - ``make g15-handoff``, ``make g15-lef-pins``, ``make
+       g15-clock-report``, ``make g15-power-reports``, sign-off ``rebuilt``
+     - open
+   * - G13
+     - note
+     - Section 16.2 argues the stability of the sample from the 740.7 ps
+       bound and a spacing of 32 ``clk`` cycles (23.7 ns). At 666.6 ps the
+       spacing is 21.3 ns against at most 12.7 ns from a done toggle to the
+       accept edge (the 666.6 ps bound and three ``reg_clk`` periods), so
+       the argument holds, but section 17 does not restate it. The clocks
+       now run 6.0 ``clk`` cycles to a ``reg_clk`` cycle against 5.4, which
+       bench runs at 740.7 ps do not exercise.
+     - Section 17 restates the spacing and the margin at 666.6 ps, and the
+       bench and the race test run with ``clk`` at 666.6 ps.
+     - sign-off ``crossings``, ``constrained``, ``bench`` and ``gatesim``
+       with the grade's clocks, ``make g15-race-test``
+     - open
+
+The reviewer also recomputed these and found them consistent: the budgets
+of Table 21, each 74.1 ps below Table 10, the outline figures of Table 24
+and the band of 12,754.7 to 13,187.5 um2 for routed standard cells, the
+setup bound of 454 ps in Table 27 with its hold bounds unchanged, the M6
+and M7 terms of Table 25, which fall to a quarter and a half, the SLVT
+arithmetic of Table 23 (5,514 of 83,802 cells against 29,330 at 35%), the
+largest die that the limits allow (46,440 um2, a growth of about 25%) and
+the cycle counts of section 17.9 (5 and 7 cycles against 50 and 100 to
+spare). The scan and clock-gating plan of section 17.8 raised no finding
+beyond the runs of ``make g15-scan-shift``, ``make g15-scan-capture`` and
+``make g15-targets``. The power ratios at 666.6 ps were not estimated,
+because the plan gives no split of standard-cell power by workload, so they
+rest on ``make g15-targets`` (G3).

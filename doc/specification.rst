@@ -32,6 +32,7 @@ Table 1 gives the main figures.
    Item                Value
    ==================  =============================================
    Core clock ``clk``  1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C
+   1.5 GHz grade       ``clk`` at 1.5 GHz (666.6 ps), section 17
    Register clock      ``reg_clk``, 250 MHz, asynchronous to ``clk``
    Lengths             16, 20, 24, 30, 32, 40, 48, 60, 64
    Samples             complex, Q1.23 real and imaginary
@@ -1286,6 +1287,351 @@ flops whose registers 1.3's synthesis removes (``front_overflow``,
 ``back_overflow`` and ``done_overflow``) through the 1.1 record, since they
 are still on the chains and in the RTL. The 42 unused spare flops are not
 compared. A copy of the plan with two sample flops swapped must fail it.
+
+17. 1.5 GHz grade
+=================
+
+The 1.5 GHz grade is the function of release 1.3, ID 0x46465403 included,
+laid out anew and closed with ``clk`` at 1.5 GHz (666.6 ps) at SS, 0.63 V,
+100 C. Its RTL is that of 1.3, made from the 1.1 sources by the patches of
+release 1.3 and synthesized for the grade's period. The layout runs the
+released stage scripts with the few settings that the grade changes, and
+the spares of section 15 are placed by a stage of the flow. Every other
+target of this specification holds as it stands, among them ``reg_clk`` at
+250 MHz, the uncertainties, the port budgets, the outline rules, the 2%
+limit on static drop and the 35% limit on SLVT. The grade's constraints
+give the new period to ``clk``, to the bound on the crossings between
+``clk`` and ``reg_clk`` and to the bound on the reset inputs, and take
+everything else from the released constraints.
+
+17.1 Timing budgets
+-------------------
+
+Table 21 gives the budgets of Table 10 at 666.6 ps. A path inside the core
+loses the 74.1 ps by which the period shrinks, so each of its budgets is
+that of Table 10 less 74.1 ps. The register port runs on ``reg_clk`` and
+keeps its budget. The bounds on the crossings and on the reset inputs
+equal the core period, as in the released constraints.
+
+.. table:: Table 21. Path budgets at SS (ps)
+
+   ==========================  =========  =========  ================================================
+   Path                        1.35 GHz   1.5 GHz    Note
+   ==========================  =========  =========  ================================================
+   SRAM read to bank register  about 430  about 355  240 ps access with derate
+   crossbars                   740.7      666.6      registered at both ends
+   input stream                about 400  about 325  300 ps outside, lands in a register at the edge
+   output stream               about 330  about 255  370 ps outside, leaves a register at the edge
+   register port               2,000      2,000      ``reg_clk`` unchanged
+   ``clk`` and ``reg_clk``     740.7      666.6      maximum delay each way, clock latency ignored
+   reset inputs                740.7      666.6      maximum delay from ``rst_n`` and ``reg_rst_n``
+   ==========================  =========  =========  ================================================
+
+17.2 The 1.3 layout at 666.6 ps
+-------------------------------
+
+The routed 1.3 layout shows which paths the shorter period reaches. It was
+timed with the parasitics that 1.3's sign-off extracts from it, the SS
+libraries and the grade's functional constraints, with propagated clocks:
+the 1.3 layout timed at 666.6 ps (make grade-paths). With the released
+constraints (make grade-paths GRADE_PATHS_SDC=constraints/func.sdc) the
+same script gives +17.8 ps as the worst setup slack, against +19.4 ps from
+sign-off in r53, and every class but the register port has exactly 74.1 ps
+more than at 666.6 ps. Table 22 gives the worst setup slack of each class
+at both periods and the endpoints that fail at 666.6 ps.
+
+.. table:: Table 22. Worst setup slack by path class, 1.3 layout at SS (ps)
+
+   ==================  ===================================================  ========  ========  =======
+   Class               Endpoints                                            740.7 ps  666.6 ps  Failing
+   ==================  ===================================================  ========  ========  =======
+   rounding            rounding registers and the lane output register      +19.3     -54.8     35
+   radix-3 multiplier  products ``m`` and sums ``z1``, ``z2``               +19.6     -54.5     118
+   radix-5 multiplier  products ``q``, ``k1`` to ``k3`` and sums ``z1`` to  +17.8     -56.3     484
+                       ``z4``
+   radix-2 multiplier  partial and final twiddle products                   +25.4     -48.7     186
+   read crossbar       lane input registers                                 +116.0    +41.9     0
+   write crossbar      bank write data, from lane outputs and selects       +71.7     -2.4      1
+   bank rows           row registers of ``line_in``, ``line_out`` and       +42.7     -31.4     86
+                       ``addr_gen``
+   sequencer           ``sequencer`` registers                              +48.8     -25.3     7
+   SRAM read           bank output registers, through the SRAM              +335.7    +261.6    0
+   SRAM inputs         address, data and enable pins of the SRAMs           +271.0    +196.9    0
+   input stream        from ``in_*``, to ``in_ready``                       +106.8    +32.7     0
+   output stream       to ``out_*``, from ``out_ready``                     +66.6     -7.5      24
+   register port       from and to ``reg_*``                                +1,651.9  +1,651.9  0
+   crossing            ``clk`` to ``reg_clk``                               +357.5    +283.4    0
+   crossing            ``reg_clk`` to ``clk``                               +572.8    +498.7    0
+   reset inputs        from ``rst_n`` and ``reg_rst_n``                     +296.7    +222.6    0
+   ==================  ===================================================  ========  ========  =======
+
+The lane arithmetic misses by 49 to 56 ps: the radix-5 products (-56.3 ps
+at ``q_im``), the rounding adders (-54.8 ps), the radix-3 sums (-54.5 ps)
+and the partial products of the twiddle multiplier (-48.7 ps), 823
+endpoints in all. The row registers of the load, pass and unload addresses
+miss by up to 31.4 ps (``u_line_in.write_row``), and the sequencer's
+started-pass register (``started_stage``) by 25.3 ps. At the output stream,
+``out_ready`` reaches 24 clock-gate enables of ``line_out`` 7.5 ps late,
+while the output data leave with +16.1 ps. One write-crossbar path misses
+by 2.4 ps, and it carries three hold cells of 106 ps in all. The read
+crossbars, the SRAM reads, the input stream, the register port, both
+crossings and the reset inputs meet 666.6 ps as they were laid out for
+740.7 ps.
+
+These are paths of a layout that was repaired for 740.7 ps, so they show
+where the grade needs repair, SLVT or better placement, and not what its
+own layout will reach. The grade's synthesis at 666.6 ps estimates a miss
+of 2.7 ps before layout, on the radix-3 product (``d_re`` to ``m_re``). The
+grade's first placement, before the clock tree and with no SLVT, has
++13.2 ps of worst setup slack at SS with OCV and uncertainty, at 62.03%
+utilization in the outline of 1.3.
+
+17.3 Threshold voltage
+----------------------
+
+The grade keeps the released plan. Synthesis maps to LVT alone. Placement
+and the clock tree stage repair setup with SLVT barred, and only then do
+the cells of the failing paths take SLVT, path by path from the worst,
+before LVT repair runs again. A repair with SLVT free sizes every cell
+together and turned a fifth of the cells to SLVT for a 53 ps miss in the
+lanes (section 8.4), so SLVT stays confined to failing paths. The grade
+lets the swap take up to 4,000 failing paths a path group, against 1,000 in
+the released flow, because more paths fail at the shorter period.
+
+Table 23 estimates where SLVT goes from the 1.3 layout timed at 666.6 ps
+(make grade-paths). It counts, by unit, the failing endpoints and the cells
+on their worst paths that the swap would take, which are the LVT and RVT
+logic cells that have an SLVT twin. Flops, latches and clock gates are not
+swapped. A repair or ECO cell counts with the unit of the path's endpoint.
+
+.. table:: Table 23. Cells on failing paths at 666.6 ps by unit, 1.3 layout
+
+   ===================  =================  =============
+   Unit                 Failing endpoints  Cells to SLVT
+   ===================  =================  =============
+   radix-5 butterfly    518                2,057
+   radix-2 butterfly    193                1,033
+   radix-3 butterfly    125                684
+   rounding             35                 282
+   ``line_out``         78                 247
+   ``addr_gen``         41                 166
+   ``line_in``          22                 145
+   ``sram_bank``        4                  24
+   ``sequencer``        7                  23
+   total                1,023              4,661
+   ===================  =================  =============
+
+The three butterflies take 81% of the count. With the 853 SLVT cells that
+the 1.3 layout already holds, 5,514 of its 83,802 standard cells (6.58%)
+would be SLVT, under a fifth of the 35% limit (29,330 cells). The figure
+rests on a layout built for 740.7 ps, where every failing path still
+waits for LVT repair, so it is an estimate and not a bound.
+
+17.4 Outline
+------------
+
+The grade keeps the outline of 1.3, 267.84 x 167.40 um, with its pins,
+keep-out and supply pins, as long as its cells, taps, SRAMs and spares fit
+that outline within the utilization band of section 11.1. The grade then
+takes the place of 1.3 in the chip's floorplan unchanged. Table 24 gives
+the derivation of section 11.1 with the grade's synthesized area, as the
+grade's floorplan stage computes it.
+
+.. table:: Table 24. Outline of the grade
+
+   ======================  ==================  ========================================
+   Figure                  Value               Note
+   ======================  ==================  ========================================
+   synthesized cells A     11,114.1 um2        11,044.8 um2 in 1.0
+   routed cells A (1 + g)  13,003.5 um2        g = 0.170
+   taps and endcaps T      178.5 um2           6,120 cells
+   macros M                14,044.8 um2        20 x 16.72 x 42.0 um
+   core needed             43,841.1 um2        at 63%, keep-out added
+   core                    265.68 x 165.24 um  612 rows (43,901.0 um2), as in 1.3
+   die                     267.84 x 167.40 um  44,836 um2, as in 1.3
+   ======================  ==================  ========================================
+
+The core less the keep-out is 43,276.0 um2, so the band of 62.5 to 63.5%
+holds 27,047.5 to 27,480.3 um2 of cells, taps, macros and spares. Without
+the macros, the taps and the 69.5 um2 of spares (section 15.3), 12,754.7 to
+13,187.5 um2 remain for the routed standard cells, which is a growth g of
+14.8% to 18.7% over the grade's synthesized area. At g = 0.170 the routed
+grade fills 63.07%.
+
+The releases measured g between 0.175 and 0.191 (Table 9), and the shorter
+period adds repair cells, so the band may not hold. Where the grade's
+routed trial measures a growth outside 14.8 to 18.7%, the outline becomes
+the smallest 1.6:1 outline that holds the routed design at 63% by the
+formula of section 11.1. The pins keep their edges, order and layers, and
+the keep-out its place at 35% of the width and mid-height. The die must
+stay within 46,440 um2, which holds 28,266 um2 of cells, taps and SRAMs at
+63%, so a growth of about 25% is the most the grade can take.
+
+17.5 Power grid
+---------------
+
+The sign-off workload runs at the period of the constraints, so at
+666.6 ps the cells and the SRAMs draw about 11% more power than in 1.3. On
+the grid of 1.3 the drop of 1.95% (r53) would then reach about 2.2%, over
+the 2% limit. The grade therefore halves the pitch of the M7 straps from
+21.6 to 10.8 um, so that a strap lies every 5.4 um with VDD and VSS
+alternating. The rest of the grid is that of section 11.3 and of the
+integration datasheet, section 4: M1 and M2 rails, M5 straps over the macros' M4
+supply pins, M6 straps at 10.8 um and the M8 supply pins.
+
+The power grid stage estimates the static drop of each level with the
+load spread evenly and each strap fed by the level above. A strap at pitch
+P of width w and sheet resistance rho, fed at a span L, drops
+
+    V = j x P x (rho / w) x L^2 / 8,
+
+where j is the current density. An M6 strap is fed by the M7 straps, so
+its drop goes with the square of the M7 pitch, and halving that pitch
+quarters it. An M7 strap is fed by the M8 pins at an unchanged 10.8 um and
+serves half the width it served, so its drop halves. The estimate takes
+0.00433 mW for each um2 of routed cells against 0.0039 mW in the released
+flow (56 against 51 mW) and 3.5 mW for each SRAM against 3.0 mW. Table 25
+gives the estimate of the released grid at the released power, of the
+released grid at the grade's power, and of the grade's grid. The first and
+last columns are the power grid stage's estimates on the released
+floorplan and on the grade's. In the middle column the rails and M5 are
+the grade's own, since the grade leaves them alone, and M6 and M7 are the
+released figures scaled by the total current (200.5 against 175.6 mA).
+
+.. table:: Table 25. Static drop estimate by grid level (mV)
+
+   ==============  ===================  ====================  ================
+   Level           Released grid,       Released grid,        Grade's grid,
+                   released power       grade's power         grade's power
+   ==============  ===================  ====================  ================
+   rails           0.30                 0.34                  0.34
+   M5              2.44                 2.84                  2.84
+   M6              3.37                 3.85                  0.96
+   M7              0.94                 1.07                  0.54
+   total           7.05 (1.12%)         8.10 (1.29%)          4.68 (0.74%)
+   ==============  ===================  ====================  ================
+
+The estimate is not sign-off's figure, which is 1.95% on the grid whose
+estimate is 1.12%. Scaled by the estimate's ratio of 4.68 to 8.10 mV, the
+2.2% that the grid of 1.3 would reach becomes about 1.3% on the grade's
+grid. Sign-off measures the grade's figure, and that figure is an estimate
+as long as it rests on the SRAM's typical view.
+
+The M7 straps are 0.544 um wide, and with the wide-metal spacing each one
+covers about eleven of the 64 nm M7 tracks. At a strap every 5.4 um they
+take about 13% of the M7 tracks, against about 7% in the released grid. The
+cost to signal routing is checked at global route, from the grade's
+congestion report.
+
+17.6 Hold
+---------
+
+Hold is planned as for the released engine (sections 8.4 and 12). A hold
+check compares a launch and a capture at the same clock edge, so the period
+does not enter it. The 8 ps uncertainty, the 5% OCV, the 5 ps margin of
+repair at FF, repair from the clock tree on with delay cells in LVT and RVT
+only, the SRAM clock offset for the SRAM inputs and scan chains that take
+the flops of one clock gate together all stay as they are. Table 26 gives
+the hold buffers by class in 1.0 and in 1.1 to 1.3, against which the
+grade's final stage is counted by class (make hold-buffers).
+
+.. table:: Table 26. Hold buffers by class
+
+   =============  =========  =================
+   Class          1.0 (r37)  1.1 to 1.3 (r45)
+   =============  =========  =================
+   scan shift     1,016      1,092
+   SRAM inputs    623        625
+   functional     1,932      1,940
+   ports          16         17
+   total          3,587      3,674
+   =============  =========  =================
+
+The shorter period bears on hold where one endpoint has a short path for
+hold and a long one for setup. A hold buffer there takes setup time that
+the long path no longer has, as on the write-crossbar path of Table 22,
+which misses by 2.4 ps with three hold cells on it. The flow repairs setup
+again after hold repair, as the released flow does, and the grade's counts
+are compared with 1.0's by class.
+
+17.7 SRAM clock offset
+----------------------
+
+Table 27 gives the bounds of Table 7 at 666.6 ps. The two hold bounds
+compare edges at the same clock edge and stay as they are. Only the setup
+bound at the SRAM inputs uses the period, and it falls by 74 ps.
+
+.. table:: Table 27. Bounds on the SRAM clock offset at 666.6 ps
+
+   ======================  =====  ===================================================  ======================  ======================
+   Check                   Bound  Derivation                                           Value                   At 740.7 ps
+   ======================  =====  ===================================================  ======================  ======================
+   hold at SRAM inputs     lower  50 + 8 + 5 - 30 (clock to QN at FF), no inverter     X >= 33 ps              X >= 33 ps
+   hold at read registers  upper  218 x 0.9 (access at FF, derated) - 8 - 10 - 5       X <= 173 ps             X <= 173 ps
+   setup at SRAM inputs    upper  666.6 - 50 - 22 - 140 (register to pin at SS)        X\ :sub:`SS` <= 454 ps  X\ :sub:`SS` <= 528 ps
+   ======================  =====  ===================================================  ======================  ======================
+
+The routed layout of 1.2 reaches at most 103.9 ps at SS (Table 7a), far
+below the new bound, and the SRAM inputs of 1.3 keep +196.9 ps at 666.6 ps
+(Table 22). The SRAM read gains the offset, and with +261.6 ps at 666.6 ps
+it sets no bound of its own. On the routed grade the check of section 8.4
+holds X between -40 and 173 ps at FF and X\ :sub:`SS` at or below 454 ps.
+
+The clock tree stage keeps its target of 20 ps at FF and its stop at
+-40 ps. In the grade it takes feed nets driven within 110 um of the SRAM's
+clock buffer, against 80 um in the released flow, because with 80 um the
+grade's tree clocked two SRAMs of the north row 45 to 51 ps after their
+bank registers, past that stop.
+
+17.8 Spares and scan
+--------------------
+
+The grade carries the spare plan of section 15 as 1.2 laid it. It holds 16
+control and 33 datapath clusters with the cells of Table 13, 455 spares and
+162 tie cells (69.5 um2), each cluster inside its window of 10.8 x 4.32 um.
+Every input is tied low through the tie cell of its group of four gates,
+or of its own for a flop, every output is left open, and spares, ties and
+tie nets are kept from repair. The clusters follow the tiles of section
+15.4 on the grade's own placement. The reach bounds are those of 1.2,
+21 um from every flop of the control units and 26 um from every flop, and
+the floorplan check measures them on the routed layout together with the
+windows, ties and outputs. In the grade a stage of the flow places the
+spares after the clock tree and before global routing, so they are routed
+with the design and no fill has to be lifted. Each spare flop is clocked
+from the leaf net of its nearest scan flop and stays off the chains.
+
+The scan plan of section 10 holds. Every functional flop is a scan flop,
+the 16 chains are stitched after global placement and balanced to within
+one flop, and chain 7 starts on the ``reg_clk`` flops and crosses to
+``clk`` once, through its lockup latch. Every clock gate takes
+``scan_en`` as its test enable, the inferred gates from the stitching
+step. The six flops that sample the done bus in 1.3 (section 16.2) are
+ordinary registers of the grade's RTL and are stitched with the rest, so
+the moves of Table 19 do not apply. Shift runs both clocks at 100 MHz
+with the released shift constraints, and the scan shift simulation runs
+through every chain of the grade's final netlist.
+
+17.9 RTL changes
+----------------
+
+The grade's RTL is that of 1.3, and no change is planned, because the
+grade's first placement meets 666.6 ps (section 17.2) without SLVT. The
+RTL changes only where placed paths show that synthesis, threshold voltage
+and placement cannot reach the clock. Such a change is a patch in the
+grade's folder, applied to a copy of the 1.3 sources as the releases'
+patches are, and its reason names the failing paths and the report that
+shows them. A retimed path keeps:
+
+- the behaviour at the ports and registers that the interface
+  specification gives;
+- the bound of 14 cycles from a butterfly's read address to its
+  write-back, which the pass pipeline meets with 12 (Table 3), and the
+  flag window of section 14.2, which rests on the read, lane and gap
+  latencies and is checked again when any of them changes;
+- the cycle counts of Table 4 within their limits. A stage added to a
+  lane adds at most one cycle to each gap between phases, which is 5
+  cycles for 42 lines of 60 (50 to spare) and 7 for 40 lines of 64 (100
+  to spare).
 
 Appendix A. Bank map tables
 ===========================

@@ -47,3 +47,45 @@ gds-xor-selftest:
 	  fi; \
 	done; \
 	rm -f $(GDS_XOR_SELFTEST)/m3_changed.gds; exit $$status
+
+# =============================================================================
+# Path classes of the 1.3 layout at the grade's clock
+# =============================================================================
+
+# The 1.3 sign-off run's parasitics are copied first, because a later run
+# empties its folder; the copy stands in while the source is gone
+GRADE_PATHS_OUT     ?= $(BUILD)/grade_paths
+GRADE_PATHS_LAYOUT  ?= $(BUILD)/eco3/pnr/24_final.odb
+GRADE_PATHS_SOURCE  ?= $(BUILD)/signoff/fft_engine_eco3/parasitics/SS.spef
+GRADE_PATHS_SDC     ?= g15/constraints/func.sdc
+GRADE_PATHS_THREADS ?= 4
+GRADE_PATHS_SPEF    := $(GRADE_PATHS_OUT)/SS.spef
+
+grade_paths_run = GRADE_LAYOUT=$(GRADE_PATHS_LAYOUT) GRADE_SPEF=$(GRADE_PATHS_SPEF) GRADE_SDC=$(1) \
+                  PNR_DIR=$(GRADE_PATHS_OUT) PNR_THREADS=$(GRADE_PATHS_THREADS) \
+                  $(PNR_EXE) -exit scripts/records/grade_paths.tcl > $(2) 2>&1
+
+.PHONY: grade-paths grade-paths-selftest
+
+$(GRADE_PATHS_SPEF): $(wildcard $(GRADE_PATHS_SOURCE))
+	@test -f $(GRADE_PATHS_SOURCE) || { echo "grade-paths: no parasitics at $(GRADE_PATHS_SOURCE)"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(GRADE_PATHS_SOURCE) $@
+
+grade-paths: $(GRADE_PATHS_SPEF)
+	@$(call grade_paths_run,$(GRADE_PATHS_SDC),$(GRADE_PATHS_OUT)/grade_paths.log) \
+	  || { grep -h '^FAIL' $(GRADE_PATHS_OUT)/grade_paths.log || tail -n 20 $(GRADE_PATHS_OUT)/grade_paths.log; exit 1; }
+	@sed -n '/^worst setup slack/,$$p' $(GRADE_PATHS_OUT)/grade_paths.log | tee $(GRADE_PATHS_OUT)/grade_paths.txt
+
+# Constraints with the clocks alone leave the ports unconstrained, so the
+# port classes find no path and the script must fail
+grade-paths-selftest: $(GRADE_PATHS_SPEF)
+	@mkdir -p $(GRADE_PATHS_OUT)/selftest
+	@echo "source $(CURDIR)/g15/constraints/clocks_func.sdc" > $(GRADE_PATHS_OUT)/selftest/clocks_only.sdc
+	@if $(call grade_paths_run,$(GRADE_PATHS_OUT)/selftest/clocks_only.sdc,$(GRADE_PATHS_OUT)/selftest/clocks_only.log); then \
+	  echo "grade-paths-selftest: passed with the ports unconstrained"; exit 1; fi
+	@grep -q '^FAIL  grade paths: no path in class' $(GRADE_PATHS_OUT)/selftest/clocks_only.log \
+	  || { tail -n 5 $(GRADE_PATHS_OUT)/selftest/clocks_only.log; \
+	       echo "grade-paths-selftest: failed, but not on an empty class"; exit 1; }
+	@echo "grade-paths-selftest: failed as it must with the ports unconstrained:" \
+	  "$$(grep -h '^FAIL' $(GRADE_PATHS_OUT)/selftest/clocks_only.log)"
