@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -64,6 +65,9 @@ SRAM_FILL = 0xdfe6f0
 SRAM_FRAME = 0x1f2a44
 KEEPOUT_COLOUR = 0xd00000
 HALO_COLOUR = 0x303030
+SLVT_MASTER = re.compile(r"_ASAP7_75t_SL$")
+SLVT_COLOUR = 0xffff00
+STRAP_COLOURS = [0x0000ff, 0xff8000, 0xff00ff, 0x008000]
 
 ESCAPE = re.compile(r"\\(.)")
 BANK_NAME = re.compile(r"g_set\[(\d+)\]\.g_half\[(\d+)\]\.g_bank\[(\d+)\]")
@@ -158,6 +162,115 @@ def read_def(path):
     return design
 
 
+def special_net_statements(path):
+    """Statements of a DEF's SPECIALNETS, each a list of words."""
+    words = []
+    inside = False
+    with open(path) as source:
+        for line in source:
+            if not inside:
+                if line.startswith("NETS"):
+                    break
+                inside = line.startswith("SPECIALNETS")
+                continue
+            if line.startswith("END SPECIALNETS"):
+                return
+            for word in line.split():
+                words.append(word)
+                if word == ";":
+                    yield words
+                    words = []
+    fail(f"{path} has no SPECIALNETS")
+
+
+def read_wire(words, index, wires):
+    """One wire of a special net, from its layer on; returns the index after it."""
+    layer, width = words[index], int(words[index + 1])
+    points = []
+    index += 2
+    while words[index] not in ("NEW", ";"):
+        word = words[index]
+        if word == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+            index += 3
+        elif word == "+":
+            break
+        elif word == "(":
+            x, y = words[index + 1], words[index + 2]
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            index = words.index(")", index) + 1
+
+        # Vias, single or as an array
+        elif words[index + 1] == "DO":
+            index += 8
+        else:
+            index += 1
+    wires.append((layer, width, points))
+    return index
+
+
+def read_straps(path, layers):
+    """Straps of the power and ground nets on the given layers."""
+    straps = {layer: [] for layer in layers}
+    nets = set()
+    for words in special_net_statements(path):
+        if words[0] != "-":
+            fail(f"unparsed statement in SPECIALNETS: {' '.join(words[:8])}")
+        use = None
+        wires = []
+        index = 2
+        while index < len(words):
+            word = words[index]
+            if word == "+" and words[index + 1] == "USE":
+                use = words[index + 2]
+                index += 3
+            elif word == "+" and words[index + 1] in ("RECT", "POLYGON") and words[index + 2] in straps:
+                fail(f"{words[index + 1]} shape of {words[1]} on {words[index + 2]} cannot be drawn")
+            elif word in ("ROUTED", "FIXED", "COVER", "NEW"):
+                index = read_wire(words, index + 1, wires)
+            elif word == "SHIELD":
+                index = read_wire(words, index + 2, wires)
+            else:
+                index += 1
+        if use not in ("POWER", "GROUND"):
+            continue
+        nets.add(use)
+
+        # Each pair of points is one straight strap
+        for layer, width, points in wires:
+            if layer not in straps or width == 0:
+                continue
+            if len(points) < 2:
+                fail(f"{words[1]} has a {layer} wire of one point")
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                if x1 == x2:
+                    straps[layer].append((words[1], width, "V", x1, min(y1, y2), max(y1, y2)))
+                elif y1 == y2:
+                    straps[layer].append((words[1], width, "H", y1, min(x1, x2), max(x1, x2)))
+                else:
+                    fail(f"{words[1]} has a diagonal {layer} wire at ({x1} {y1})")
+    if nets != {"POWER", "GROUND"}:
+        fail(f"{path} has no special net of use {' or '.join(sorted({'POWER', 'GROUND'} - nets))}")
+    for layer, wires in straps.items():
+        if not wires:
+            fail(f"no power or ground strap on {layer}")
+    return straps
+
+
+def strap_label(layer, wires, dbu):
+    """Legend text of a layer's straps, with widths and the commonest same-net pitch."""
+    widths = sorted({width / dbu for _, width, _, _, _, _ in wires})
+    direction = collections.Counter(direction for _, _, direction, _, _, _ in wires).most_common(1)[0][0]
+    steps = collections.Counter()
+    for net in {net for net, _, _, _, _, _ in wires}:
+        centres = sorted({centre for name, _, way, centre, _, _ in wires if name == net and way == direction})
+        steps.update(high - low for low, high in zip(centres, centres[1:]))
+    label = f"{layer} {'/'.join(f'{value:.3f}' for value in widths)} um"
+    if steps:
+        label += f", pitch {steps.most_common(1)[0][0] / dbu:.2f} um"
+    return label
+
+
 # =============================================================================
 # Picture
 # =============================================================================
@@ -168,6 +281,8 @@ def classify(design, sizes, blocks, used=frozenset()):
     boxes["fill"] = []
     boxes["clusters"] = {}
     boxes["used_clusters"] = {}
+    boxes["slvt"] = []
+    boxes["standard"] = 0
     srams = []
     unknown = sorted({master for _, master, _, _, _ in design["components"] if master not in sizes})
     if unknown:
@@ -179,6 +294,12 @@ def classify(design, sizes, blocks, used=frozenset()):
             width, height = height, width
         box = db.Box(round(x / scale), round(y / scale),
                      round(x / scale + width * 1000), round(y / scale + height * 1000))
+        # Standard cells as the flow's SLVT figure counts them
+        if master not in blocks and not FILL_MASTER.match(master):
+            boxes["standard"] += 1
+            if SLVT_MASTER.search(master):
+                boxes["slvt"].append(box)
+
         if master in blocks:
             srams.append((name, box))
         elif FILL_NAME.match(name) or FILL_MASTER.match(master):
@@ -205,7 +326,8 @@ def text(shapes, string, x, y, size, halign=db.Text.HAlignLeft, valign=db.Text.V
     shapes.insert(label)
 
 
-def render(design, boxes, srams, run, width, output):
+def render(design, boxes, srams, run, width, output, slvt=False, straps=None):
+    straps = straps or {}
     to_nm = 1000.0 / design["dbu"]
     die = db.Box(*(round(value * to_nm) for value in design["die"]))
 
@@ -236,6 +358,15 @@ def render(design, boxes, srams, run, width, output):
         (f"keep-out, {blocked[0]}-{blocked[-1]} blocked", len(keepouts), KEEPOUT_COLOUR, KEEPOUT_COLOUR, 9, 2, -1),
         ("SRAM row blockage", len(row_blockages), HALO_COLOUR, HALO_COLOUR, 1, 2, 2),
     ]
+    outlines = legend[-3:]
+    if slvt:
+        share = 100.0 * len(boxes["slvt"]) / boxes["standard"]
+        legend.append((f"SLVT, {share:.1f}% of standard cells", len(boxes["slvt"]), SLVT_COLOUR, SLVT_COLOUR,
+                       0, 1, -1))
+    strap_colours = dict(zip(straps, STRAP_COLOURS))
+    for layer, wires in straps.items():
+        legend.append((strap_label(layer, wires, design["dbu"]), len(wires), strap_colours[layer],
+                       strap_colours[layer], 2, 0, -1))
     swatch = 1.6 * text_size
     count_width = 8 * char_width if with_counts else 0
     column_width = swatch + 0.6 * text_size + max(len(row[0]) for row in legend) * char_width \
@@ -289,9 +420,15 @@ def render(design, boxes, srams, run, width, output):
         for box in boxes[key]:
             shapes.insert(box)
 
+    # SLVT cells get a frame a few pixels wide, so a single cell still shows
+    if slvt:
+        slvt_shapes = new_layer(SLVT_COLOUR, SLVT_COLOUR, 0, max(1, width // 500))
+        for box in boxes["slvt"]:
+            slvt_shapes.insert(box)
+
     # Outlines
     swatches = []
-    for _, _, fill, frame, pattern, line_width, line_style in legend[-3:]:
+    for _, _, fill, frame, pattern, line_width, line_style in outlines:
         swatches.append(new_layer(fill, frame, pattern, line_width, line_style))
     sram_shapes, keepout_shapes, row_shapes = swatches
     for box in row_blockages:
@@ -300,6 +437,18 @@ def render(design, boxes, srams, run, width, output):
         keepout_shapes.insert(db.Box(*(round(value * to_nm) for value in box)))
     for _, box in srams:
         sram_shapes.insert(box)
+
+    # Straps at their own width, dotted without a frame, so the cells below
+    # show through once the image is downsampled
+    for layer, wires in straps.items():
+        strap_shapes = new_layer(strap_colours[layer], strap_colours[layer], 2, 0)
+        for _, strap_width, direction, centre, low, high in wires:
+            across = (round((centre - strap_width / 2) * to_nm), round((centre + strap_width / 2) * to_nm))
+            along = (round(low * to_nm), round(high * to_nm))
+            if direction == "V":
+                strap_shapes.insert(db.Box(across[0], along[0], across[1], along[1]))
+            else:
+                strap_shapes.insert(db.Box(along[0], across[0], along[1], across[1]))
     new_layer(0xffffff, 0x000000, 1, 2).insert(die)
 
     # Reset synchronizers are a few cells each, so each gets a box
@@ -335,6 +484,12 @@ def render(design, boxes, srams, run, width, output):
         title = f"{design['name']}, run {run}: cells by unit, spare clusters boxed"
     if boxes["spare_used"]:
         title = f"{design['name']}, run {run}: cells by unit, spares boxed, fix framed"
+    if slvt or straps:
+        title = f"{design['name']}, run {run}: cells by unit"
+        if slvt:
+            title += ", SLVT marked"
+        if straps:
+            title += ", power straps"
     text(text_shapes, title, die.left, die.top + margin + 0.9 * text_size, 1.1 * text_size)
 
     # Legend
@@ -401,6 +556,8 @@ def main():
     parser.add_argument("--copy", help="reduced copy for the README")
     parser.add_argument("--copy-width", type=int, default=800)
     parser.add_argument("--used", help="fix plan whose pin edits name the spares it uses")
+    parser.add_argument("--slvt", action="store_true", help="mark the SLVT cells over the unit colours")
+    parser.add_argument("--grid", help="layers whose power and ground straps are drawn, such as M5,M6,M7")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -429,18 +586,33 @@ def main():
         fail(f"{len(used)} spares in {arguments.used}, {len(boxes['spare_used'])} of them in the layout")
     if not srams:
         fail("no SRAM macros (LEF CLASS BLOCK) in the design")
+    if arguments.slvt and not boxes["standard"]:
+        fail("no standard cells to count SLVT against")
+    straps = {}
+    if arguments.grid is not None:
+        layers = arguments.grid.split(",")
+        if not all(layers) or len(set(layers)) != len(layers):
+            fail(f"--grid {arguments.grid} is not a list of distinct layers")
+        if len(layers) > len(STRAP_COLOURS):
+            fail(f"--grid takes at most {len(STRAP_COLOURS)} layers")
+        straps = read_straps(arguments.def_file, layers)
 
     print(f"{design['name']}: {len(design['components'])} components, {len(srams)} SRAMs")
     for key, label, _, _ in CATEGORIES:
         print(f"  {label:42s} {len(boxes[key]):7d}")
     print(f"  {'fill, decap, taps and endcaps':42s} {len(boxes['fill']):7d}")
+    if arguments.slvt:
+        print(f"  {'SLVT of the standard cells':42s} {len(boxes['slvt']):7d} of {boxes['standard']}"
+              f" ({100.0 * len(boxes['slvt']) / boxes['standard']:.1f}%)")
+    for layer, wires in straps.items():
+        print(f"  {strap_label(layer, wires, design['dbu']):42s} {len(wires):7d}")
 
     targets = [(arguments.output, arguments.width)]
     if arguments.copy:
         targets.append((arguments.copy, arguments.copy_width))
     for output, width in targets:
         os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
-        size = render(design, boxes, srams, arguments.run, width, output)
+        size = render(design, boxes, srams, arguments.run, width, output, arguments.slvt, straps)
         tag_png(output, [
             ("Software", GENERATOR),
             ("Title", f"{design['name']} routed layout by unit, run {arguments.run}"),
