@@ -450,13 +450,14 @@ include scripts/records/records.mk
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
+include g15/g15.mk
 
 SIGNOFF_CONFIG := signoff/fft_engine.toml
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_ARGS   ?=
 PYTHON         ?= python3
 
-.PHONY: model-check unit-tests route-check route-check-selftest early ci signoff xcheck
+.PHONY: model-check unit-tests route-check route-check-selftest early ci released-layouts signoff xcheck
 
 # Model, bank map and vectors; the bank map check must fail on a broken table
 model-check:
@@ -495,17 +496,26 @@ route-check-selftest:
 early: $(PNR_DIR)/7_placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_placed.def --out $(BUILD)/signoff/early
 
-# The test command
-ci: model-check unit-tests xcheck
+# The test command: lock, design and bench of every release and of the
+# grade, and the grade's flow. The released layouts rebuild in sign-off.
+ci: model-check unit-tests xcheck eco1-sources eco3-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff/function
+	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO2_DIR)/signoff/function
+	signoff run $(ECO3_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO3_DIR)/signoff/function
+	$(MAKE) g15-ci
+
+# The released layouts from 1.0 to 1.3 with their router, floorplan,
+# equivalence and scan shift checks
+released-layouts:
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-routed check-floorplan-selftest
 	$(MAKE) route-check route-check-selftest
 	$(MAKE) equiv scan-shift
-	$(MAKE) eco1-ci
-	$(MAKE) eco2-ci
-	$(MAKE) eco3-ci
+	$(MAKE) eco1-checks
+	$(MAKE) eco2-checks
+	$(MAKE) eco3-checks
 
 # The README's layout picture: routed cells coloured by unit, wires hidden,
 # at full size and as the README copy
@@ -519,6 +529,7 @@ readme-picture: $(PNR_DIR)/final.def
 
 # Everything from a clean checkout to GDS, the sign-off command and the own checks
 signoff: ci
+	$(MAKE) released-layouts
 	$(MAKE) target-checks target-selftests clock-report power-reports power-reports-selftest
 	$(MAKE) handoff handoff-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -526,6 +537,7 @@ signoff: ci
 	$(MAKE) eco2-signoff
 	$(MAKE) eco3-signoff
 	$(MAKE) scan-capture-all-releases
+	$(MAKE) g15-signoff
 
 # =============================================================================
 # Housekeeping

@@ -42,6 +42,34 @@ proc grade_stage_inputs {} {
     }
 }
 
+# Setup repair at the grade's period split the buffer off out_ready and put
+# a gate on the port beside it. Once the port buffers are in, an input port
+# net that feeds one buffer alone is kept from repair. scan_en feeds its own
+# buffer tree and stays free.
+rename buffer_ports released_buffer_ports
+proc buffer_ports {args} {
+    set result [uplevel 1 [list released_buffer_ports {*}$args]]
+    if {"-inputs" in $args} {
+        set kept 0
+        foreach port [all_inputs -no_clocks] {
+            set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set loads [$net getITerms]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            if {[string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                $net setDoNotTouch 1
+                incr kept
+            }
+        }
+        puts "grade: $kept input port nets with one buffer kept from repair"
+    }
+    return $result
+}
+
 if {![info exists ::env(GRADE_STAGE)] || ![file exists $::env(GRADE_STAGE)]} {
     error "stage.tcl: GRADE_STAGE names no stage script"
 }

@@ -37,13 +37,69 @@ def read_abstract(path):
     return size, pins
 
 
+def pin_sides(size, pins):
+    width, height = float(size.split()[0]), float(size.split()[2])
+    placed = {}
+    for name, facts in pins.items():
+        rects = [fact.split() for fact in facts if len(fact.split()) == 5]
+        if not rects:
+            sys.exit(f'FAIL  pin {name} has no shape')
+        layer = rects[0][0]
+        x1, y1, x2, y2 = (float(value) for value in rects[0][1:])
+        edges = {'west': x1, 'east': width - x2, 'south': y1, 'north': height - y2}
+        side = min(edges, key=edges.get)
+        along = (y1 + y2) / 2 if side in ('west', 'east') else (x1 + x2) / 2
+        kind = [fact for fact in facts if len(fact.split()) != 5]
+        placed[name] = (side, layer, along, kind)
+    order = {}
+    for side in ('west', 'east', 'south', 'north'):
+        names = sorted((along, name) for name, (edge, _, along, _) in placed.items() if edge == side)
+        order[side] = [name for _, name in names]
+    return placed, order
+
+
+# Another outline keeps each pin's edge, layer, direction and place in the
+# order along its edge; the size and the coordinates may differ
+def compare_order(args, reference_size, reference, candidate_size, candidate):
+    reference_placed, reference_order = pin_sides(reference_size, reference)
+    candidate_placed, candidate_order = pin_sides(candidate_size, candidate)
+    faults = []
+    for name in sorted(set(reference) | set(candidate)):
+        if name not in candidate:
+            faults.append(f'pin {name} missing')
+        elif name not in reference:
+            faults.append(f'pin {name} added')
+        else:
+            old, new = reference_placed[name], candidate_placed[name]
+            if (old[0], old[1], old[3]) != (new[0], new[1], new[3]):
+                faults.append(f'pin {name} on {new[0]} {new[1]} {new[3]} against {old[0]} {old[1]} {old[3]}')
+    for side in reference_order:
+        if reference_order[side] != candidate_order[side]:
+            faults.append(f'order of the {side} edge differs')
+    if faults:
+        for fault in faults[:20]:
+            print(f'FAIL  {fault}')
+        print(f'FAIL  {len(faults)} differences in pin edges, layers and order between {args.candidate} '
+              f'and {args.reference}')
+        sys.exit(1)
+    counts = ', '.join(f'{len(candidate_order[side])} {side}' for side in candidate_order)
+    print(f'PASS  {len(candidate)} pins of {args.candidate} keep the edges, layers and order of '
+          f'{args.reference} ({counts})')
+    print(f'size  {candidate_size} against {reference_size}')
+
+
 def main():
     parser = argparse.ArgumentParser(description='compare the pins and size of two LEF abstracts')
     parser.add_argument('reference')
     parser.add_argument('candidate')
+    parser.add_argument('--order', action='store_true',
+                        help='compare edges, layers and order only, for another outline')
     args = parser.parse_args()
     reference_size, reference = read_abstract(args.reference)
     candidate_size, candidate = read_abstract(args.candidate)
+    if args.order:
+        compare_order(args, reference_size, reference, candidate_size, candidate)
+        return
     faults = []
     if reference_size != candidate_size:
         faults.append(f'size {candidate_size} against {reference_size}')

@@ -1,0 +1,262 @@
+# =============================================================================
+# g15.mk: the 1.5 GHz grade, a new layout of the 1.3 engine
+# =============================================================================
+
+# The grade builds the released flow's stages in a build folder of its own,
+# with its own constraints and the settings that differ (g15/flow), through a
+# make of its own. G15 is set in that make alone.
+
+G15_DIR      ?= $(BUILD)/g15
+G15_PNR      := $(G15_DIR)/pnr
+G15_SYNTH    := $(G15_DIR)/synth
+G15_NETLIST  := $(G15_SYNTH)/$(SYNTH_TOP).v
+G15_SDC_DIR  := g15/constraints
+G15_CONFIG   := signoff/fft_engine_g15.toml
+
+# Constraint files that the grade's modes read, its own and the released
+# engine's shared ones
+G15_SDC_FILES := $(wildcard $(G15_SDC_DIR)/*.sdc) \
+                 $(foreach file,clocks_shift derate boundary stream reg_port scan,constraints/$(file).sdc)
+
+G15_VARS = G15=1 BUILD=$(G15_DIR) RTL_FILES="$(ECO3_RTL)" SYNTH_EFFORT=high \
+           SDC_FUNC=$(G15_SDC_DIR)/func.sdc SDC_SHIFT=$(G15_SDC_DIR)/shift.sdc \
+           SDC_FLOW=$(G15_SDC_DIR)/flow.sdc SDC_FILES="$(G15_SDC_FILES)" \
+           PNR_EXE=g15/flow/run_stage.sh GRADE_LAYOUT_EXE="$(PNR_EXE)" \
+           FLOW_COMMON='$$(call stamp,flow/common.tcl) $$(call stamp,flow/settings.tcl) $$(call stamp,g15/flow/settings.tcl) $$(call stamp,g15/flow/stage.tcl)'
+
+G15_MAKE = $(MAKE) --no-print-directory $(G15_VARS)
+
+.PHONY: g15-sources g15-synth g15-floorplan g15-place g15-cts g15-spares g15-global-route g15-route g15-eco \
+        g15-figures
+
+g15-sources: eco3-sources
+
+g15-synth: g15-sources
+	+$(G15_MAKE) synth
+
+g15-floorplan: g15-synth
+	+$(G15_MAKE) floorplan
+
+g15-place: g15-synth
+	+$(G15_MAKE) place pictures
+
+g15-cts: g15-synth
+	+$(G15_MAKE) cts
+
+g15-spares: g15-synth
+	+$(G15_MAKE) $(G15_PNR)/8_spares.odb
+
+g15-global-route: g15-synth
+	+$(G15_MAKE) global-route
+
+g15-route: g15-synth
+	+$(G15_MAKE) route
+
+g15-eco: g15-synth
+	+$(G15_MAKE) eco
+
+g15-figures:
+	@$(G15_MAKE) figures
+
+# =============================================================================
+# Own checks of the grade's layout
+# =============================================================================
+
+# The released checks run in the grade's make, on the grade's build folder.
+# The bench, RTL and clocks for power are the grade's; the SRAM setup bound
+# follows the grade's period (specification, section 17).
+G15_CHECKS = POWER_BENCH=$(ECO3_SRC)/tb/fft_engine_tb.sv POWER_RTL_FILES="$(ECO3_RTL)" \
+             POWER_SDC=$(G15_SDC_DIR)/func.sdc POWER_CLOCK_SDC=$(G15_SDC_DIR)/clocks_func.sdc \
+             SRAM_OFFSET_SS_MAX=454 VIEWS_DIR=views/g15
+
+.PHONY: g15 g15-final g15-checks g15-equiv g15-scan-shift g15-route-check g15-early g15-clock-report \
+        g15-sram-clock-offset g15-hold-buffers g15-targets g15-power-reports g15-handoff g15-lef-pins \
+        g15-scan-capture g15-race-test g15-ci g15-signoff
+
+g15-final: g15-synth
+	+$(G15_MAKE) $(G15_SPARES) final
+
+g15: g15-final
+
+g15-equiv: g15-final
+	+$(G15_MAKE) equiv
+
+g15-scan-shift: g15-final
+	+$(G15_MAKE) scan-shift
+
+g15-route-check: g15-final
+	+$(G15_MAKE) check-floorplan check-floorplan-selftest route-check route-check-selftest
+	+$(G15_MAKE) $(G15_SPARES) check-floorplan-routed
+
+g15-early: g15-place
+	+$(G15_MAKE) SIGNOFF_CONFIG=$(G15_CONFIG) early
+
+g15-clock-report: g15-final
+	+$(G15_MAKE) clock-report clock-report-selftest lockup-report
+
+g15-sram-clock-offset: g15-final
+	+$(G15_MAKE) $(G15_CHECKS) sram-clock-offset sram-clock-offset-selftest
+
+g15-hold-buffers: g15-final
+	+$(G15_MAKE) hold-buffers
+
+g15-targets: g15-final
+	+$(G15_MAKE) $(G15_CHECKS) target-checks target-selftests
+
+g15-power-reports: g15-final
+	+$(G15_MAKE) $(G15_CHECKS) power-reports power-reports-selftest
+
+g15-handoff: g15-final
+	+$(G15_MAKE) $(G15_CHECKS) handoff handoff-selftest
+
+# The grade's abstract against 1.3's: every pin on its edge and layer, in
+# its order, and the two sizes, since the grade's outline is larger
+g15-lef-pins: g15-handoff
+	$(PYTHON) scripts/handoff/compare_lef_pins.py --order views/eco3/fft_engine.lef $(G15_DIR)/handoff/fft_engine.lef
+	@sed '0,/^\( *RECT \+\)\([0-9.]\+\) /s//\1999 /' $(G15_DIR)/handoff/fft_engine.lef > $(G15_DIR)/handoff/moved_pin.lef
+	@if $(PYTHON) scripts/handoff/compare_lef_pins.py --order views/eco3/fft_engine.lef $(G15_DIR)/handoff/moved_pin.lef \
+	    > $(G15_DIR)/handoff/moved_pin.log; then \
+	  echo "g15-lef-pins: the readback passed a moved pin"; exit 1; fi
+	@echo "g15-lef-pins: failed as it must on a moved pin: $$(head -n 1 $(G15_DIR)/handoff/moved_pin.log)"
+
+g15-scan-capture: g15-final
+	+$(G15_MAKE) scan-capture
+
+g15-race-test: g15-final
+	+$(G15_MAKE) race-test RACE_LABEL=g15
+
+# Lock, design and bench of the grade, its flow through routing and the
+# final stage with the router and floorplan checks, the early sign-off of its
+# placed database and the equivalence of its last netlist
+g15-ci: g15-sources
+	signoff run $(G15_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(G15_DIR)/signoff/function
+	$(MAKE) g15-route-check g15-early g15-equiv
+
+g15-signoff: g15-ci g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-targets \
+             g15-power-reports g15-lef-pins g15-scan-capture g15-race-test
+	signoff run $(G15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# =============================================================================
+# Stages of the grade's own, in the grade's make
+# =============================================================================
+
+ifdef G15
+export GRADE_LAYOUT_EXE
+
+# A stage script of the grade's own, logged as the released stages are
+define run_stage_script
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@echo "layout stage $(1) (grade)"
+	@PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(SYNTH_SDC) \
+	  /usr/bin/time -v -o $(PNR_DIR)/logs/$(1).time \
+	  $(PNR_EXE) -exit $(2) > $(PNR_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
+	@grep -h "^figures" $(PNR_DIR)/logs/$(1).log || true
+	@grep -h -E "Elapsed|Maximum resident" $(PNR_DIR)/logs/$(1).time | sed 's/^\s*/  /'
+endef
+
+# Spare cells placed after the clock tree; global route reads their database
+$(PNR_DIR)/8_spares.odb: $(call stamp,g15/flow/spares.tcl) $(FLOW_COMMON) \
+                         $(call stamp,$(PNR_DIR)/8_cts.odb)
+	$(call run_stage_script,spares,g15/flow/spares.tcl)
+
+$(PNR_DIR)/9_global_route.odb: $(call stamp,$(PNR_DIR)/8_spares.odb)
+
+# The spare plan follows the grade's own clock tree placement. It must keep
+# the cluster counts of the specification's section 15, and its reach bounds
+# may be no wider than the specification's, because the floorplan check
+# takes the bounds from the plan.
+SPARE_PLAN        := $(PNR_DIR)/spare_plan.tcl
+SPARE_PLAN_LIMITS := control 16 datapath 33 reach_control 21 reach_all 26
+
+# Cluster counts and reach bounds of a plan, one line each
+define check_spare_plan
+awk -v limits="$(SPARE_PLAN_LIMITS)" ' \
+  $$1 == "set" && $$2 == "spare_clusters" { inside = 1; next } \
+  inside && $$1 == "}" { inside = 0; next } \
+  inside { found[$$2]++ } \
+  $$1 == "set" && $$2 ~ /^spare_reach_/ { found[substr($$2, 7)] = $$3 } \
+  END { \
+    words = split(limits, word, " "); \
+    for (i = 1; i < words; i += 2) { \
+      name = word[i]; limit = word[i + 1]; reach = name ~ /^reach_/; \
+      ok = reach ? (name in found && found[name] <= limit) : found[name] == limit; \
+      printf "%s  spare plan %-14s %s %s, specification %s\n", ok ? "PASS" : "FAIL", name, \
+        name in found ? found[name] : "none", reach ? "um" : "clusters", limit; \
+      failed += !ok; \
+    } \
+    exit (failed > 0); \
+  }' $(1)
+endef
+
+$(SPARE_PLAN): $(call stamp,eco/eco2/spare_plan.py) $(call stamp,g15/flow/spare_fit.py) \
+               $(call stamp,$(PNR_DIR)/8_cts.odb)
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "spare plan (grade)"
+	@$(PYTHON) g15/flow/spare_fit.py --def $(PNR_DIR)/8_cts.def --output $@ > $(PNR_DIR)/logs/spare_plan.log
+	@sed 's/^/  /' $(PNR_DIR)/logs/spare_plan.log
+	@$(call check_spare_plan,$@)
+
+$(PNR_DIR)/8_spares.odb: $(call stamp,$(SPARE_PLAN))
+endif
+
+# =============================================================================
+# Spare checks of the grade
+# =============================================================================
+
+# The floorplan check of the grade's routed layout with its spare plan
+G15_SPARES := CHECK_SPARES=$(G15_PNR)/spare_plan.tcl
+
+.PHONY: g15-check-spares g15-check-spares-selftest
+
+g15-check-spares: g15-synth
+	+$(G15_MAKE) $(G15_SPARES) check-floorplan-routed
+
+g15-check-spares-selftest: g15-synth
+	+$(G15_MAKE) $(G15_SPARES) spare-plan-selftest $(G15_PNR)/spare_selftest.def
+	+$(G15_MAKE) $(G15_SPARES) ROUTED_DEF=$(G15_PNR)/spare_selftest.def check-spares-selftest
+
+ifdef G15
+.PHONY: spare-plan-selftest
+
+# The released plan passes the plan check, and a copy of it one control
+# cluster short, with the control reach 1 um wider than the specification's,
+# fails both items
+SPARE_PLAN_SELFTEST := $(PNR_DIR)/spare_plan_selftest
+
+spare-plan-selftest:
+	@mkdir -p $(SPARE_PLAN_SELFTEST)
+	@$(call check_spare_plan,$(ECO2_PLAN)) > $(SPARE_PLAN_SELFTEST)/released.log \
+	  || { cat $(SPARE_PLAN_SELFTEST)/released.log; echo "selftest: the plan check failed the released plan"; exit 1; }
+	@echo "selftest: the released plan passes the plan check"
+	@sed -e '0,/^ *k[0-9]* control /{/^ *k[0-9]* control /d}' \
+	     -e 's/^set spare_reach_control .*/set spare_reach_control 22.0/' \
+	     $(ECO2_PLAN) > $(SPARE_PLAN_SELFTEST)/broken.tcl
+	@if $(call check_spare_plan,$(SPARE_PLAN_SELFTEST)/broken.tcl) > $(SPARE_PLAN_SELFTEST)/broken.log; then \
+	  echo "selftest: the plan check passed a broken plan"; exit 1; \
+	fi
+	@test $$(grep -c -E '^FAIL  spare plan (control|reach_control) ' $(SPARE_PLAN_SELFTEST)/broken.log) = 2 \
+	  || { cat $(SPARE_PLAN_SELFTEST)/broken.log; echo "selftest: the plan check did not fail both items"; exit 1; }
+	@grep '^FAIL' $(SPARE_PLAN_SELFTEST)/broken.log | sed 's/^/selftest: failed as it must on the broken plan: /'
+
+# The fault scripts of the spare check edit spares that are placed, and the
+# grade's are locked, so the check's own cases run on a copy of the routed
+# DEF with the spares placed again. The check reads both states alike.
+$(PNR_DIR)/spare_selftest.def: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	@sed '/^    - spare_/s/ + FIXED ( / + PLACED ( /' $(ROUTED_DEF) > $@
+	@grep -q '^    - spare_.* + PLACED ( ' $@ || { echo "$@: no spare in $(ROUTED_DEF)"; rm -f $@; exit 1; }
+endif
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+
+# The grade's layout picture: cells coloured by unit with the SLVT cells
+# marked and the straps of M5 to M7 drawn, at full size and as the README copy
+.PHONY: g15-picture
+g15-picture: $(G15_PNR)/final.def
+	@test -n "$(PICTURE_RUN)" || { echo "set PICTURE_RUN to the run that made $<"; exit 1; }
+	$(PYTHON) scripts/picture/layout_units.py --def $< --run $(PICTURE_RUN) --slvt --grid M5,M6,M7 \
+	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
+	  --output doc/images/layout_g15_full.png --width 1600 \
+	  --copy doc/images/layout_g15.png --copy-width 800
