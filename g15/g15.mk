@@ -69,44 +69,49 @@ G15_CHECKS = POWER_BENCH=$(ECO3_SRC)/tb/fft_engine_tb.sv POWER_RTL_FILES="$(ECO3
              POWER_SDC=$(G15_SDC_DIR)/func.sdc POWER_CLOCK_SDC=$(G15_SDC_DIR)/clocks_func.sdc \
              SRAM_OFFSET_SS_MAX=454 VIEWS_DIR=views/g15
 
-.PHONY: g15 g15-final g15-checks g15-equiv g15-scan-shift g15-route-check g15-early g15-clock-report \
+.PHONY: g15 g15-layout g15-final g15-checks g15-equiv g15-scan-shift g15-route-check g15-early g15-clock-report \
         g15-sram-clock-offset g15-hold-buffers g15-targets g15-power-reports g15-handoff g15-lef-pins \
         g15-scan-capture g15-race-test g15-ci g15-signoff
 
-g15-final: g15-synth
+# The routed layout and its GDS; g15-final adds the routed floorplan and
+# clock checks
+g15-layout: g15-synth
+	+$(G15_MAKE) eco gds
+
+g15-final: g15-layout
 	+$(G15_MAKE) $(G15_SPARES) final
 
 g15: g15-final
 
-g15-equiv: g15-final
+g15-equiv: g15-layout
 	+$(G15_MAKE) equiv
 
-g15-scan-shift: g15-final
+g15-scan-shift: g15-layout
 	+$(G15_MAKE) scan-shift
 
-g15-route-check: g15-final
+g15-route-check: g15-layout
 	+$(G15_MAKE) check-floorplan check-floorplan-selftest route-check route-check-selftest
 	+$(G15_MAKE) $(G15_SPARES) check-floorplan-routed
 
 g15-early: g15-place
 	+$(G15_MAKE) SIGNOFF_CONFIG=$(G15_CONFIG) early
 
-g15-clock-report: g15-final
+g15-clock-report: g15-layout
 	+$(G15_MAKE) clock-report clock-report-selftest lockup-report
 
-g15-sram-clock-offset: g15-final
+g15-sram-clock-offset: g15-layout
 	+$(G15_MAKE) $(G15_CHECKS) sram-clock-offset sram-clock-offset-selftest
 
-g15-hold-buffers: g15-final
+g15-hold-buffers: g15-layout
 	+$(G15_MAKE) hold-buffers
 
-g15-targets: g15-final
+g15-targets: g15-layout
 	+$(G15_MAKE) $(G15_CHECKS) target-checks target-selftests
 
-g15-power-reports: g15-final
+g15-power-reports: g15-layout
 	+$(G15_MAKE) $(G15_CHECKS) power-reports power-reports-selftest
 
-g15-handoff: g15-final
+g15-handoff: g15-layout
 	+$(G15_MAKE) $(G15_CHECKS) handoff handoff-selftest
 
 # The grade's abstract against 1.3's: every pin on its edge and layer, in
@@ -119,10 +124,10 @@ g15-lef-pins: g15-handoff
 	  echo "g15-lef-pins: the readback passed a moved pin"; exit 1; fi
 	@echo "g15-lef-pins: failed as it must on a moved pin: $$(head -n 1 $(G15_DIR)/handoff/moved_pin.log)"
 
-g15-scan-capture: g15-final
+g15-scan-capture: g15-layout
 	+$(G15_MAKE) scan-capture
 
-g15-race-test: g15-final
+g15-race-test: g15-layout
 	+$(G15_MAKE) race-test RACE_LABEL=g15
 
 # Lock, design and bench of the grade, its flow through routing and the
@@ -132,7 +137,7 @@ g15-ci: g15-sources
 	signoff run $(G15_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(G15_DIR)/signoff/function
 	$(MAKE) g15-route-check g15-early g15-equiv
 
-g15-signoff: g15-ci g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-targets \
+g15-signoff: g15-ci g15-final g15-check-spares-selftest g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-targets \
              g15-power-reports g15-lef-pins g15-scan-capture g15-race-test
 	signoff run $(G15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
@@ -155,9 +160,14 @@ define run_stage_script
 	@grep -h -E "Elapsed|Maximum resident" $(PNR_DIR)/logs/$(1).time | sed 's/^\s*/  /'
 endef
 
-# Spare cells placed after the clock tree; global route reads their database
+# Drivers of the SRAM clock taps sized up after the clock tree
+$(PNR_DIR)/8_taps.odb: $(call stamp,g15/flow/sram_taps.tcl) $(FLOW_COMMON) \
+                       $(call stamp,$(PNR_DIR)/8_cts.odb)
+	$(call run_stage_script,sram_taps,g15/flow/sram_taps.tcl)
+
+# Spare cells placed next; global route reads their database
 $(PNR_DIR)/8_spares.odb: $(call stamp,g15/flow/spares.tcl) $(FLOW_COMMON) \
-                         $(call stamp,$(PNR_DIR)/8_cts.odb)
+                         $(call stamp,$(PNR_DIR)/8_taps.odb)
 	$(call run_stage_script,spares,g15/flow/spares.tcl)
 
 $(PNR_DIR)/9_global_route.odb: $(call stamp,$(PNR_DIR)/8_spares.odb)
@@ -190,10 +200,10 @@ awk -v limits="$(SPARE_PLAN_LIMITS)" ' \
 endef
 
 $(SPARE_PLAN): $(call stamp,eco/eco2/spare_plan.py) $(call stamp,g15/flow/spare_fit.py) \
-               $(call stamp,$(PNR_DIR)/8_cts.odb)
+               $(call stamp,$(PNR_DIR)/8_taps.odb)
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "spare plan (grade)"
-	@$(PYTHON) g15/flow/spare_fit.py --def $(PNR_DIR)/8_cts.def --output $@ > $(PNR_DIR)/logs/spare_plan.log
+	@$(PYTHON) g15/flow/spare_fit.py --def $(PNR_DIR)/8_taps.def --output $@ > $(PNR_DIR)/logs/spare_plan.log
 	@sed 's/^/  /' $(PNR_DIR)/logs/spare_plan.log
 	@$(call check_spare_plan,$@)
 

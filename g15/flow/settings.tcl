@@ -9,10 +9,11 @@
 # Floorplan
 # =============================================================================
 
-# Growth of synthesized to routed cells, measured on the grade's last routed
-# run. The grade's repair and hold cells take it past the 18.7% that the
-# released outline holds within the band (specification, section 17.4).
-set growth_routed           0.183
+# Growth of synthesized to routed cells. The grade's repair and hold cells
+# grow with density, so it measured 20.9% in the released outline and 21.0%
+# at 614 rows (both over the band) but 18.3% at 617 rows (under it); this
+# value gives the 615 rows between them (specification, section 17.4).
+set growth_routed           0.190
 
 # =============================================================================
 # Power grid
@@ -35,15 +36,16 @@ set slvt_path_count         4000
 # Clock tree
 # =============================================================================
 
-# A port register must lie within 5% of the period from the mean arrival,
-# 33.3 ps at the grade's period. With the released skew bound of 30 ps the
-# bank registers of the north row came out 38 to 40 ps behind the mean at SS.
-set clock_max_skew          20.0
+# The tree stage stops lower than the released -40 ps, since the grade's own
+# stage after it sizes up the drivers of the SRAM taps and the router's M7
+# riser gives the north row 13 to 19 ps back; the routed layout keeps -40 ps
+set sram_offset_floor       -60.0
 
 # =============================================================================
 # Spares
 # =============================================================================
 
-# The spare cells go in after the clock tree, so global route reads the
-# spare stage's database
+# The grade's own stages after the clock tree size up the drivers of the SRAM
+# clock taps and place the spares, so global route reads the spare stage's
+# database
 set grade_inputs            {global_route {8_cts 8_spares}}

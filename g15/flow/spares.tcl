@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] .. .. eco eco2 spare_common.tcl]
 unset spare_clusters
 source [file join $results_dir spare_plan.tcl]
 
-read_clocked_stage 8_cts
+read_clocked_stage 8_taps
 set block [ord::get_db_block]
 
 proc join_pin {net pin} {
