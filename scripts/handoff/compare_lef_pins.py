@@ -41,6 +41,8 @@ def pin_sides(size, pins):
     width, height = float(size.split()[0]), float(size.split()[2])
     placed = {}
     for name, facts in pins.items():
+        if 'USE POWER' in facts or 'USE GROUND' in facts:
+            continue
         rects = [fact.split() for fact in facts if len(fact.split()) == 5]
         if not rects:
             sys.exit(f'FAIL  pin {name} has no shape')
@@ -58,8 +60,9 @@ def pin_sides(size, pins):
     return placed, order
 
 
-# Another outline keeps each pin's edge, layer, direction and place in the
-# order along its edge; the size and the coordinates may differ
+# Another outline keeps each signal pin's edge, layer, direction and place in
+# the order along its edge, and the supply pins their layers; the size and
+# the coordinates may differ
 def compare_order(args, reference_size, reference, candidate_size, candidate):
     reference_placed, reference_order = pin_sides(reference_size, reference)
     candidate_placed, candidate_order = pin_sides(candidate_size, candidate)
@@ -69,6 +72,11 @@ def compare_order(args, reference_size, reference, candidate_size, candidate):
             faults.append(f'pin {name} missing')
         elif name not in reference:
             faults.append(f'pin {name} added')
+        elif name not in reference_placed or name not in candidate_placed:
+            old_layers = sorted({fact.split()[0] for fact in reference[name] if len(fact.split()) == 5})
+            new_layers = sorted({fact.split()[0] for fact in candidate[name] if len(fact.split()) == 5})
+            if (name in reference_placed) != (name in candidate_placed) or old_layers != new_layers:
+                faults.append(f'supply pin {name} on {new_layers} against {old_layers}')
         else:
             old, new = reference_placed[name], candidate_placed[name]
             if (old[0], old[1], old[3]) != (new[0], new[1], new[3]):
