@@ -70,6 +70,29 @@ proc buffer_ports {args} {
     return $result
 }
 
+# Sign-off took the hold of reg_addr into the register port 10 ps below the
+# layout's extracted figure at FF (-4.5 ps against +5.5 ps), as it takes the
+# port delays from another reference register of the reg_clk tree, and
+# found hold cells of global route on long nets over the slew limit at SS.
+# The final ECO stage therefore times hold inside reg_clk (183 registers)
+# with 10 ps more uncertainty, and runs design repair after its hold repair.
+if {[info exists ::env(GRADE_STAGE)] && [file tail $::env(GRADE_STAGE)] eq "eco.tcl"} {
+    rename read_sdc released_read_sdc
+    proc read_sdc {args} {
+        set result [uplevel 1 [list released_read_sdc {*}$args]]
+        set_clock_uncertainty -hold 18 -from [get_clocks reg_clk] -to [get_clocks reg_clk]
+        return $result
+    }
+    rename repair_timing released_repair_timing
+    proc repair_timing {args} {
+        set result [uplevel 1 [list released_repair_timing {*}$args]]
+        if {"-hold" in $args} {
+            repair_design
+        }
+        return $result
+    }
+}
+
 if {![info exists ::env(GRADE_STAGE)] || ![file exists $::env(GRADE_STAGE)]} {
     error "stage.tcl: GRADE_STAGE names no stage script"
 }
