@@ -20,6 +20,9 @@ POWER_RTL_FILES   ?= $(shell test -f design.json && python3 -c 'import json; pri
 # Gate-level runs for power and the quiet check, and the RTL run for the
 # quiet check; each run's window is a pair of figures that the bench prints
 POWER_GATE_RUNS   ?= workload idle halfrate batch64
+
+# Plus-arguments for every run, such as another clock period
+POWER_PLUSARGS    ?=
 POWER_RTL_RUNS    ?= batch64
 POWER_WINDOW_workload := workload_from_ns workload_to_ns
 POWER_WINDOW_idle     := idle_from_ns idle_to_ns
@@ -76,7 +79,7 @@ power-force:
 
 power_sim = $(SIM_EXE) sim --threads $(POWER_SIM_THREADS) --build-threads $(POWER_SIM_THREADS) -nospecify \
             --timescale 1ns/1ps -f $(1) --top $(POWER_BENCH_TOP) --seed $(POWER_SEED) +seed=$(POWER_SEED) \
-            +test=$(2)
+            +test=$(2) $(POWER_PLUSARGS)
 
 # $(call power_run,LIST,RUN,STEM): the whole run must pass and print its
 # window, then a second run records activity from the window's start and
