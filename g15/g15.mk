@@ -67,7 +67,7 @@ g15-figures:
 # follows the grade's period (specification, section 17).
 G15_CHECKS = POWER_BENCH=$(ECO3_SRC)/tb/fft_engine_tb.sv POWER_RTL_FILES="$(ECO3_RTL)" \
              POWER_SDC=$(G15_SDC_DIR)/func.sdc POWER_CLOCK_SDC=$(G15_SDC_DIR)/clocks_func.sdc \
-             SRAM_OFFSET_SS_MAX=454 VIEWS_DIR=views/g15
+             POWER_PLUSARGS=+period_ns=0.6666 SRAM_OFFSET_SS_MAX=454 VIEWS_DIR=views/g15
 
 .PHONY: g15 g15-layout g15-final g15-checks g15-equiv g15-scan-shift g15-route-check g15-early g15-clock-report \
         g15-sram-clock-offset g15-hold-buffers g15-targets g15-power-reports g15-handoff g15-lef-pins \
