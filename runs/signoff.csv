@@ -91,3 +91,26 @@ fft_engine_eco3,setup_slack_ns,0.019378
 fft_engine_eco3,synth_cells,72265
 fft_engine_eco3,timed_endpoints,67641
 fft_engine_eco3,wire_length_um,714182
+fft_engine_g15,bench_batch60_cycles,3250
+fft_engine_g15,bench_batch64_cycles,5200
+fft_engine_g15,bench_halfrate_from_ns,235
+fft_engine_g15,bench_halfrate_to_ns,7275
+fft_engine_g15,bench_idle_from_ns,355
+fft_engine_g15,bench_idle_to_ns,3023
+fft_engine_g15,bench_quiet64_from_ns,4203
+fft_engine_g15,bench_quiet64_to_ns,8163
+fft_engine_g15,bench_workload_from_ns,2026
+fft_engine_g15,bench_workload_to_ns,7259
+fft_engine_g15,cell_area_um2,13538.1
+fft_engine_g15,core_area_um2,20688
+fft_engine_g15,die_area_um2,45271.4
+fft_engine_g15,excepted_endpoints,180
+fft_engine_g15,exceptions,11
+fft_engine_g15,hold_slack_ns,0.007749
+fft_engine_g15,max_delays_ns,0.6666
+fft_engine_g15,period_ns,0.6666
+fft_engine_g15,power_mw,106.766
+fft_engine_g15,setup_slack_ns,0.009456
+fft_engine_g15,synth_cells,72438
+fft_engine_g15,timed_endpoints,67631
+fft_engine_g15,wire_length_um,703727
