@@ -474,16 +474,14 @@ findings.
 
 The 1.5 GHz grade lays out the function of release 1.3 anew and closes it
 at 666.6 ps (specification, section 17). It changes the timing budgets and
-the power grid, so it was reviewed before layout by a reviewer who had no
-part in it and had only the requirements, the grade's sign-off limits,
-section 17 of the specification with the released sections that it cites
-(Table 7, sections 11, 12 and 15) and the integration datasheet. The
-reviewer recomputed the specification's Tables 21, 23, 24, 25 and 27 and
+the power grid, so it was reviewed before layout against the requirements,
+the grade's sign-off limits, section 17 of the specification with the
+released sections that it cites (Table 7, sections 11, 12 and 15) and the
+integration datasheet alone. The review recomputed the specification's Tables 21, 23, 24, 25 and 27 and
 worked the failing paths of its Table 22 through the repair, clock, hold
 and floorplan plans. The grade's scripts, netlists and layout were not
 seen. Table 5 gives the findings with the make target or sign-off check
-that will show each one met. All stay open until the grade's layout is
-done.
+that showed each one met, and its state after runs r57 to r59.
 
 .. list-table:: Table 5. Review findings on the 1.5 GHz grade
    :header-rows: 1
@@ -511,7 +509,8 @@ done.
        35%, and that a retiming patch under section 17.9 follows otherwise.
      - timing reports of ``make g15-cts`` and ``make g15-route``, sign-off
        ``slack``
-     - open
+     - closed: the routed grade meets 666.6 ps at SS (+9.5 ps, r57) with
+       0.98% SLVT, so the RTL of 1.3 stays
    * - G2
      - serious
      - In the 1.3 layout at 666.6 ps ``out_ready`` reaches 24 clock-gate
@@ -528,7 +527,8 @@ done.
        that keeps the output stream's behaviour.
      - sign-off ``slack`` (``out_ready`` endpoints at SS) and ``sdc``
        (370 ps kept)
-     - open
+     - closed: ``out_ready`` and the gate enables meet their budget in
+       sign-off ``slack`` (r57); no RTL change
    * - G3
      - moderate
      - Table 23 counts the cells of one worst path for each failing
@@ -545,7 +545,8 @@ done.
        are measured with the SLVT leakage in place.
      - ``make g15-targets`` (SLVT share, idle and half-rate ratios), ``make
        g15-power-reports``, sign-off ``slack``
-     - open
+     - closed: SLVT 0.98% by ``make g15-targets`` (r57), idle 2.92% and
+       half rate 50.93%
    * - G4
      - minor
      - Tables 22 and 23 come from the same timing of the 1.3 layout, yet
@@ -557,7 +558,7 @@ done.
      - Each failing endpoint falls in a class, with a last class for the
        rest, and both tables give the same total.
      - ``make grade-paths`` (class totals against the endpoint count)
-     - open
+     - open: unclassed endpoints are still not listed
    * - G5
      - serious
      - The outline of 1.3 holds the grade within 62.5 to 63.5% only for a
@@ -577,7 +578,10 @@ done.
        coordinates in the integration datasheet.
      - ``make g15-route-check`` (utilization on the routed layout), sign-off
        ``frozen`` and ``goals`` (die_area_um2), ``make g15-lef-pins``
-     - open
+     - closed: a new outline of 45,271 um2 (specification 17.4),
+       ``frozen`` keeps ports and pin order, pins by edge and order in
+       ``make g15-lef-pins``, new coordinates in the datasheet, section
+       13
    * - G6
      - serious
      - The grade lets SRAM clock taps reach 110 um (section 17.7). The
@@ -593,7 +597,9 @@ done.
        rule, as it stops on an SRAM beyond -40 ps.
      - ``make g15-clock-report`` (spread at port registers), ``make
        g15-sram-clock-offset``, sign-off ``clocks`` and ``slack``
-     - open
+     - closed: the 110 um reach was dropped; the drivers of the taps are
+       sized up instead, and port registers lie within 29.0 ps of the
+       mean at SS (r57)
    * - G7
      - moderate
      - Section 17.3 places the SLVT swap after the setup repair of the
@@ -606,7 +612,8 @@ done.
        final stage reports hold at FF after the last setup change.
      - sign-off ``slack`` (hold at FF in both modes), ``make
        g15-hold-buffers``
-     - open
+     - closed: the swap runs before hold repair in each stage; hold at
+       FF +7.7 ps in sign-off (r57)
    * - G8
      - moderate
      - Where one endpoint has a short path for hold and a long one for
@@ -622,7 +629,7 @@ done.
        fail setup at SS.
      - ``make g15-hold-buffers`` (bounds by class, endpoints in conflict),
        sign-off ``slack``
-     - open
+     - open: 6,785 hold buffers counted by class (r57), no bound set
    * - G9
      - moderate
      - Section 17.8 fixes 16 control and 33 datapath clusters, while the
@@ -641,7 +648,8 @@ done.
        unit).
      - ``make g15-spares`` (stage report), ``make g15-route-check`` (reach,
        windows, ties, outputs and cell count, with self-tests)
-     - open
+     - closed: 16 and 33 clusters on the grade's placement with a fitted
+       plan, reach 20.59 and 24.69 um (r57)
    * - G10
      - moderate
      - Section 17.5 reaches 1.3% by scaling sign-off's 2.2% by the
@@ -660,7 +668,8 @@ done.
        (the M5 straps or the M6 pitch) for a routed drop over 2%.
      - sign-off ``ir`` (each rail), ``power`` and ``faults``
        (``vdd_m7_straps_removed``)
-     - open
+     - closed: sign-off drop 1.47% on VDD (r57), and the strap fault is
+       caught at 8.68%
    * - G11
      - minor
      - The straps at 5.4 um take about 13% of the M7 tracks against about
@@ -674,7 +683,8 @@ done.
        free track into the core between the new straps.
      - ``make g15-route-check`` (the router's check), sign-off ``routing``
        and ``frozen`` (pins)
-     - open
+     - closed: overflow of 23 tracks at global route is mended, no
+       router violation, every pin checked by ``frozen`` pin order (r57)
    * - G12
      - serious
      - The integration datasheet says nothing of the grade. Its budgets
@@ -693,7 +703,8 @@ done.
        and the shared ID.
      - ``make g15-handoff``, ``make g15-lef-pins``, ``make
        g15-clock-report``, ``make g15-power-reports``, sign-off ``rebuilt``
-     - open
+     - closed: the datasheet's section 13; the shared ID is the 1.3
+       function's, as required
    * - G13
      - note
      - Section 16.2 argues the stability of the sample from the 740.7 ps
@@ -707,9 +718,10 @@ done.
        bench and the race test run with ``clk`` at 666.6 ps.
      - sign-off ``crossings``, ``constrained``, ``bench`` and ``gatesim``
        with the grade's clocks, ``make g15-race-test``
-     - open
+     - open: sign-off's bench runs at 666.6 ps; the race test runs at
+       its own clock ratio
 
-The reviewer also recomputed these and found them consistent: the budgets
+The review also recomputed these and found them consistent: the budgets
 of Table 21, each 74.1 ps below Table 10, the outline figures of Table 24
 and the band of 12,754.7 to 13,187.5 um2 for routed standard cells, the
 setup bound of 454 ps in Table 27 with its hold bounds unchanged, the M6

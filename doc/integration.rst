@@ -344,3 +344,118 @@ datatypes, the pin and label layers included. The chip's masks below M2
 and above M7 therefore stay valid. The chains' lengths and inversions
 change, so the chip's scan patterns must be rebuilt from the 1.3 chain
 file.
+
+13. The 1.5 GHz grade
+=====================
+
+The 1.5 GHz grade is a second product of the same engine. It has the
+function of release 1.3 and reads the same ID (0x46465403), and it is laid
+out anew and closed with ``clk`` at 1.5 GHz (666.6 ps) at SS, 0.63 V,
+100 C (the specification, section 17). ``reg_clk`` stays at 250 MHz, and
+the port budgets of section 3.1 hold as they stand. The chip takes the
+grade from the views that ``make g15-handoff`` builds into build/g15/handoff.
+The LEF and both Liberty views are committed in views/g15. The figures of
+this section come from runs r56c and r57 (runs/r57.rst) and rest on the
+SRAM's typical-only view wherever an SRAM is involved.
+
+13.1 Outline and pins
+---------------------
+
+The grade's cells did not fit the outline of 1.3 within the utilization
+band, so the grade is not a drop-in replacement. Table 9 gives what the
+chip must change.
+
+.. table:: Table 9. Floorplan of the grade against 1.3
+
+   ==========================  =======================  =======================
+   Item                        1.3                      grade
+   ==========================  =======================  =======================
+   die                         267.840 x 167.400 um     269.136 x 168.210 um
+   die area                    44,836 um2               45,271 um2
+   core                        265.68 x 165.24 um       266.976 x 166.050 um
+   keep-out centre             (93.744, 83.700) um      (94.198, 84.105) um
+   supply pins                 M8, 1.6 um at 10.8 um    M8, 1.6 um at 10.8 um
+   signal pins                 511                      511, same edges,
+                                                        layers and order
+   ==========================  =======================  =======================
+
+Every signal pin keeps its edge, its layer and its place in the order
+along its edge, and the pins spread evenly over the longer edges, so each
+pin moves by less than 1.3 um. ``make g15-lef-pins`` compares the grade's
+abstract with that of 1.3 by edge, layer and order. The keep-out keeps its
+size and its place at 35% of the width and mid-height, so the chip's
+monitor moves with it by 0.454 um in x and 0.405 um in y.
+
+13.2 Clock and timing
+---------------------
+
+The grade's functional constraints set ``clk`` to 666.6 ps with the same
+uncertainty, derates and port budgets as 1.3. The crossings between
+``clk`` and ``reg_clk`` and the reset inputs are bounded to one core
+period, now 666.6 ps. Scan shift runs both clocks at 100 MHz as before.
+Table 10 gives the worst port arcs of the grade's Liberty views, from the
+readback check of r57 (make g15-handoff), which found every arc within its
+tolerance of flat timing.
+
+.. table:: Table 10. Worst port arcs of the grade's Liberty views, r57 (ps)
+
+   ==========  ======  =======  =======  ============  ============  =========
+   Group       Corner  Setup    Hold     Clock to      Clock to      Largest
+                                         out min       out max       deviation
+   ==========  ======  =======  =======  ============  ============  =========
+   ``in_*``    SS      -39.3    250.5    484.8         572.7         2.28
+   ``in_*``    FF      -22.7    158.6    279.5         326.3         1.30
+   ``out_*``   SS      -113.2   235.4    380.5         531.9         1.00
+   ``out_*``   FF      -73.9    153.4    224.6         311.3         0.73
+   ``reg_*``   SS      112.1    130.8    261.9         421.9         0.97
+   ``reg_*``   FF      47.2     78.0     149.0         227.3         0.45
+   scan        SS      -28.3    248.5    398.0         614.3         0.34
+   scan        FF      -23.5    160.0    230.0         333.5         0.36
+   ==========  ======  =======  =======  ============  ============  =========
+
+The arcs count from the clock pins, so they hold the clock insertion
+delay. At the registers ``clk`` arrives 324.0 ps after its pin on average
+at SS and 190.8 ps at FF, with every port register within 29.0 ps of that
+mean at SS (make g15-clock-report), against 346.2 ps at SS in 1.0 to 1.3
+(Table 4).
+
+13.3 Power and grid
+-------------------
+
+The grid keeps the M1 and M2 rails, the M5 straps of 0.312 um and the M6
+straps at 10.8 um, and brings the M7 straps to 10.8 um from 21.6 um. The
+supply pins are unchanged.
+
+Table 11 gives power by workload at 1.5 GHz beside 1.3's at 1.35 GHz, by
+make g15-power-reports on the final netlist with extracted parasitics and
+the bench's activity at each period (1.3 from run r53). SRAM power rests on
+the typical-only view and is an estimate in every row.
+
+.. table:: Table 11. Power by workload, grade (r57) against 1.3 (r53), mW
+
+   ==========  ======  ==========  ==========  ==========  ==========
+   Workload    Corner  Grade       of it SRAM  1.3         of it SRAM
+   ==========  ======  ==========  ==========  ==========  ==========
+   full load   TT      116.6       83.4        106.9       75.3
+   half rate   TT      59.6        42.6        54.8        --
+   idle        TT      3.5         2.6         3.6         --
+   full load   SS      111.1       83.4        101.7       75.3
+   full load   FF      126.7       83.4        116.6       75.3
+   ==========  ======  ==========  ==========  ==========  ==========
+
+The standard cells take 33.3 mW at full load, 16.9 mW at half rate (50.93%)
+and 0.97 mW idle (2.92%). The supply current at full load is about 185 mA
+at 0.63 V. The static drop at the M8 pins is 1.47% on VDD and 1.14% on VSS
+in sign-off (r57, an estimate that rests on the SRAM's typical view), below
+1.3's 1.95% despite the higher power.
+
+13.4 Scan, spares and other items
+---------------------------------
+
+The 16 chains hold 979 and 980 flops, chain 7 starts with the ``reg_clk``
+flops and crosses to ``clk`` once through its lockup latch, and the chain
+file is the grade's own (build/g15/pnr/scan_chains.txt), so the chip's
+scan patterns must be built for it. The six flops that sample the done bus
+are ordinary registers here. The grade carries 455 spare cells and 162 tie
+cells in 49 clusters as 1.2 does, on its own placement. Every other item of
+sections 5 to 9 holds for the grade as it stands.

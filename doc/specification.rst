@@ -1467,6 +1467,33 @@ the keep-out its place at 35% of the width and mid-height. The die must
 stay within 46,440 um2, which holds 28,266 um2 of cells, taps and SRAMs at
 63%, so a growth of about 25% is the most the grade can take.
 
+The routed trials did not fit the released outline. In it the grade's
+repair and hold cells took the routed design to 63.92% with the spares, a
+growth of 20.9%. The growth falls with the density, so the outline was
+sized in steps, and Table 24a gives the routed runs (records r55 and r56).
+The grade's outline has 615 rows, the one between a run over the band and
+a run under it. The runs marked * were routed without their spares, whose
+69.5 um2 are added to its figure.
+
+.. table:: Table 24a. Routed utilization by outline
+
+   ======  =====  =================  ===========  ==========  =============
+   Run     Rows   Die (um)           g used       Util.       g measured
+   ======  =====  =================  ===========  ==========  =============
+   r55     612    267.84 x 167.40    0.170        63.92% *    0.209
+   r56a    617    270.00 x 168.75    0.209        62.23% *    0.183
+   r56b    614    268.70 x 167.94    0.183        63.52%      0.210
+   r56c    615    269.14 x 168.21    0.190        63.24%      0.207
+   ======  =====  =================  ===========  ==========  =============
+
+The grade's die is therefore 269.136 x 168.210 um (45,271 um2), 1.296 um
+wider and 0.810 um taller than that of 1.3, with a core of 266.976 x
+166.050 um. Every pin keeps its edge, layer and order along its edge, the
+pins spread over the longer edges as in section 11.3, and the keep-out
+stays at 35% of the width and mid-height, now centred at (94.198,
+84.105) um. The chip must take the new outline, pin places and keep-out
+place (the integration datasheet, section 13).
+
 17.5 Power grid
 ---------------
 
@@ -1577,11 +1604,17 @@ below the new bound, and the SRAM inputs of 1.3 keep +196.9 ps at 666.6 ps
 it sets no bound of its own. On the routed grade the check of section 8.4
 holds X between -40 and 173 ps at FF and X\ :sub:`SS` at or below 454 ps.
 
-The clock tree stage keeps its target of 20 ps at FF and its stop at
--40 ps. In the grade it takes feed nets driven within 110 um of the SRAM's
-clock buffer, against 80 um in the released flow, because with 80 um the
-grade's tree clocked two SRAMs of the north row 45 to 51 ps after their
-bank registers, past that stop.
+The clock tree stage keeps its target of 20 ps at FF and the feed distance
+of 80 um. Each SRAM's clock buffer hangs a branch of up to 80 um on a net
+of its set's tree, and where a small tree buffer drives that net the
+branch slows every register below it. In the grade's first routed trials a
+BUFx4 that fed two north-row SRAMs took 92 ps at SS and put the bank
+registers below it 38 to 40 ps behind the mean arrival, past the 33.3 ps
+that the clocking rules allow at 666.6 ps. A stage of the grade's own
+therefore sizes the driver of every tapped net up to BUFx12 right after the
+tree, which brought those registers to within 16 to 29 ps of the mean. As
+that stage also moves the SRAMs' offsets, the tree stage stops at -60 ps
+instead of -40 ps, and the routed layout is held to -40 ps.
 
 17.8 Spares and scan
 --------------------
@@ -1592,7 +1625,15 @@ control and 33 datapath clusters with the cells of Table 13, 455 spares and
 Every input is tied low through the tie cell of its group of four gates,
 or of its own for a flop, every output is left open, and spares, ties and
 tie nets are kept from repair. The clusters follow the tiles of section
-15.4 on the grade's own placement. The reach bounds are those of 1.2,
+15.4 on the grade's own placement. The released rule makes a control tile
+of every tile with 100 control flops or more, which on the grade's
+placement gives 15 control clusters and a control reach of 24 um. The
+grade's plan therefore lowers that threshold until 16 tiles qualify (82
+flops), and then moves the nominal centres a row or a column at a time
+towards the control flop farthest from any cluster, as long as the window
+stays clear and neither reach grows. This takes the control reach of the
+nominal centres from 23.9 to 19.9 um, and the plan's bounds to 21 and
+26 um. The reach bounds are those of 1.2,
 21 um from every flop of the control units and 26 um from every flop, and
 the floorplan check measures them on the routed layout together with the
 windows, ties and outputs. In the grade a stage of the flow places the
@@ -1632,6 +1673,38 @@ shows them. A retimed path keeps:
   lane adds at most one cycle to each gap between phases, which is 5
   cycles for 42 lines of 60 (50 to spare) and 7 for 40 lines of 64 (100
   to spare).
+
+17.10 Results
+-------------
+
+The grade's final layout (runs r57 to r59, commit 2837516) meets every
+target of this specification at 666.6 ps. Table 28 gives its main figures
+beside those of 1.3.
+
+.. table:: Table 28. The grade against 1.3
+
+   ===============================  ==================  ==================
+   Figure                           grade (r57, r58)    1.3 (r53)
+   ===============================  ==================  ==================
+   setup slack at SS                +9.5 ps at 666.6    +19.4 ps at 740.7
+   hold slack at FF                 +7.7 ps             +7.2 ps
+   static IR drop, VDD              1.47%               1.95%
+   SLVT share                       0.98%               1.02%
+   flops behind clock gates         98.80%              98.76%
+   idle, half rate (cells, TT)      2.92%, 50.93%       3.19%, 51.11%
+   full load at TT                  116.6 mW            106.9 mW
+   die                              45,271 um2          44,836 um2
+   routed utilization               63.25%              63.49%
+   hold buffers                     6,785               3,674
+   ===============================  ==================  ==================
+
+SLVT stayed far below the estimate of Table 23, because the grade's own
+placement and repair met most paths in LVT. The final ECO stage times hold
+inside ``reg_clk`` with 10 ps more uncertainty than the constraints give,
+because sign-off takes the port delays of ``reg_clk`` from another
+reference register, which the layout's timing reached 10 ps later at FF
+(run r57). The hold buffers grew with the SRAM-input and functional
+classes, and no bound by class was set.
 
 Appendix A. Bank map tables
 ===========================

@@ -264,9 +264,9 @@ endif
 # The grade's layout picture: cells coloured by unit with the SLVT cells
 # marked and the straps of M5 to M7 drawn, at full size and as the README copy
 .PHONY: g15-picture
-g15-picture: $(G15_PNR)/final.def
-	@test -n "$(PICTURE_RUN)" || { echo "set PICTURE_RUN to the run that made $<"; exit 1; }
-	$(PYTHON) scripts/picture/layout_units.py --def $< --run $(PICTURE_RUN) --slvt --grid M5,M6,M7 \
+g15-picture: g15-layout
+	@test -n "$(PICTURE_RUN)" || { echo "set PICTURE_RUN to the run that made $(G15_PNR)/final.def"; exit 1; }
+	$(PYTHON) scripts/picture/layout_units.py --def $(G15_PNR)/final.def --run $(PICTURE_RUN) --slvt --grid M5,M6,M7 \
 	  $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) \
 	  --output doc/images/layout_g15_full.png --width 1600 \
 	  --copy doc/images/layout_g15.png --copy-width 800

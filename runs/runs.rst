@@ -72,6 +72,12 @@ are estimates. Runs marked with a record have a page in this folder.
    r51  16ba8c4   release        +13.3     0         +7.7   47        0    63.49%  +617    r51
    r52  c83d12f*  ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +0      r53
    r53  69987f2   ECO sign-off   +13.3     0         +7.7   --        0    63.49%  +0      r53
+   r54  d40a37c   release        +13.3     0         +7.7   --        0    63.49%  +0      r54
+   r55  981763f*  grade route    +1.6      0         +4.1   54        0    63.76%  85,884  r57
+   r56  06442cd*  grade route    +6.0      0         +7.2   39        0    63.52%  87,740  r57
+   r57  2837516   grade ECO      +2.0      0         +4.6   23        0    63.25%  89,081  r57
+   r58  2837516   grade record   +2.0      0         +4.6   23        0    63.25%  89,081  r57
+   r59  27c0b08   grade release  +2.0      0         +4.6   23        0    63.25%  89,081  r57
    ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -99,3 +105,12 @@ database of r50 (the 1.2 layout), with no cell added, so Cells gives +0.
 r52 ran the plan's trials on uncommitted scripts, whose final form
 c95cbf3 committed; r53 ran the whole sign-off of that layout at the release
 bars.
+
+Run r54 rebuilt 1.0 to 1.3 from a clean checkout of d40a37c and ran all
+four sign-off configurations at the release bars. Runs r55 to r59 are the
+1.5 GHz grade, a new layout with ``clk`` at 666.6 ps: r55 the trials in
+1.3's outline (its Area without the spares), r56 the outline search and
+the SRAM tap drivers (its last outline of 614 rows shown), r57 the final
+layout with the project's checks and sign-off's timing groups, r58 the
+recording run from a clean checkout and r59 the release run. Their Cells
+are the standard cells at global route, as for 1.0.
