@@ -137,7 +137,8 @@ g15-ci: g15-sources
 	signoff run $(G15_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(G15_DIR)/signoff/function
 	$(MAKE) g15-route-check g15-early g15-equiv
 
-g15-signoff: g15-ci g15-final g15-check-spares-selftest g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-targets \
+# Sign-off's frozen table starts from the 1.3 layout, so it is built first
+g15-signoff: eco3 g15-ci g15-final g15-check-spares-selftest g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-targets \
              g15-power-reports g15-lef-pins g15-scan-capture g15-race-test
 	signoff run $(G15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 

@@ -151,4 +151,23 @@ grade's period as a plus-argument.
 5. r58 and r59: record and release
 ==================================
 
-R59RECORD
+r58 ran ``signoff run signoff/fft_engine_g15.toml --record`` with the
+groups that record figures (bench, size, placement, routing, power, slack,
+constrained, exceptions) from a clean checkout of 2837516, whose layout
+came out with the same DEF checksum as the project's. Its 23 figures went
+into runs/signoff.csv (27c0b08): setup +9.5 ps, hold +7.7 ps, 106.77 mW on
+the sign-off workload, die 45,271 um2.
+
+r59 ran ``signoff run signoff/fft_engine_g15.toml --release -j 8`` from a
+clean checkout of 27c0b08::
+
+    SIGNOFF FAIL fft_engine_g15 (not signed off): 30 passed; failed: frozen; not applicable: lock, antenna, levels
+    error run: frozen.start: there is no file build/eco3/pnr/final.def
+
+Every other check passed, ``record`` (25 of 25), ``faults`` (2 of 2),
+``rebuilt``, ``mutants``, ``gatesim``, ``ir`` and ``drc`` among them. The
+checkout had built the grade alone, and the frozen table starts from the
+1.3 layout. ``--only frozen`` in the project's checkout, which holds that
+layout, passed (2 of 2). ``make g15-signoff`` now builds the 1.3 layout
+first. The release run was not repeated, so the grade stays unsigned at
+the release bars until it is.
