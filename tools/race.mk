@@ -9,6 +9,7 @@ RACE_LABEL            ?= $(RACE_NETLIST)
 RACE_DIR              ?= $(BUILD)/race
 RACE_SEED             ?= 1
 RACE_TIMEOUT          ?= 900
+RACE_PLUSARGS         ?=
 RACE_SCRIPTS          := scripts/race
 
 # Release 1.2 takes the flags of an event in separate flops from the bus,
@@ -31,7 +32,7 @@ race_run = \
 	{ echo "+incdir+$$(realpath $(1))"; \
 	  realpath $(RACE_SCRIPTS)/race_tb.sv $(2) $(SCAN_MODELS) $$(cat $(SCAN_CELLS)/cells.f); } > $(1)/race.f; \
 	/usr/bin/time -v -o $(1)/race.time timeout $(RACE_TIMEOUT) \
-	  $(call simulate,$(1)/race.f,race_tb,$(RACE_SEED),$(1)/race.log,+label=$(3))
+	  $(call simulate,$(1)/race.f,race_tb,$(RACE_SEED),$(1)/race.log,+label=$(3) $(RACE_PLUSARGS))
 
 race_summary = \
 	sed 's/^/  /' $(1)/plan.txt; \
