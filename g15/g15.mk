@@ -128,7 +128,7 @@ g15-scan-capture: g15-layout
 	+$(G15_MAKE) scan-capture
 
 g15-race-test: g15-layout
-	+$(G15_MAKE) race-test RACE_LABEL=g15
+	+$(G15_MAKE) race-test RACE_LABEL=g15 RACE_PLUSARGS=+core_period_ns=0.6666
 
 # Lock, design and bench of the grade, its flow through routing and the
 # final stage with the router and floorplan checks, the early sign-off of its

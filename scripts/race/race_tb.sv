@@ -7,7 +7,6 @@
 module race_tb;
 
   localparam realtime REG_HALF_PERIOD  = 2.0;
-  localparam realtime CORE_HALF_PERIOD = 0.37;
   localparam realtime RESET_LENGTH     = 30.0;
   localparam realtime EDGE_MARGIN      = 1.0;
 
@@ -111,7 +110,11 @@ module race_tb;
   // Clocks
   // -------------------------------------------------------------------------
 
-  bit core_clock_on;
+  // The core period is 740 ps unless +core_period_ns gives another, such
+  // as the 1.5 GHz grade's 0.6666; the reset and start-up run at it, and
+  // the trials run with the core clock stopped.
+  bit      core_clock_on;
+  realtime core_half_period;
 
   initial begin
     reg_clk = 1'b0;
@@ -119,9 +122,15 @@ module race_tb;
   end
 
   initial begin
+    real core_period_ns;
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns)) core_period_ns = 0.74;
+    if (core_period_ns < 0.1 || core_period_ns > 2.0 * REG_HALF_PERIOD) begin
+      $fatal(1, "RACE FAIL: core period %f ns out of range", core_period_ns);
+    end
+    core_half_period = core_period_ns / 2.0;
     clk = 1'b0;
     forever begin
-      #(CORE_HALF_PERIOD);
+      #(core_half_period);
       clk = core_clock_on ? ~clk : 1'b0;
     end
   end
@@ -377,7 +386,8 @@ module race_tb;
     reg_rst_n = 1'b1;
     repeat (12) @(negedge reg_clk);
     read(ADDRESS_ID, value);
-    $display("race %s: ID %h", label, value);
+    $display("race %s: ID %h, clk period %.4f ns, reg_clk period %.1f ns, %.2f clk cycles to a reg_clk cycle",
+             label, value, 2.0 * core_half_period, 2.0 * REG_HALF_PERIOD, REG_HALF_PERIOD / core_half_period);
     waited = 0;
     do begin
       read(ADDRESS_STATUS, value);
