@@ -106,10 +106,18 @@ proc run_classes {} {
         "reg_clk to clk" [list [list -from [get_clocks reg_clk] -to [get_clocks clk]]] \
         "reset inputs" [list [list -from [get_ports {rst_n reg_rst_n}]]]]
 
+    # Every failing endpoint, one path each, so that the classes and the
+    # units below account for the same set
+    set all_failing [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -slack_max 0] {
+        dict set all_failing [get_full_name [$path_end pin]] $path_end
+    }
+
     set period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
     puts [format "worst setup slack by path class at SS, clk at %.1f ps (%s)" $period $sdc]
     puts [format "%-20s %9s %8s  %s" class "slack ps" failing "worst endpoint"]
     set empty {}
+    set classed [dict create]
     dict for {name selectors} $classes {
         set worst ""
         foreach path_end [class_paths $selectors 1 1e30] {
@@ -122,9 +130,69 @@ proc run_classes {} {
             puts [format "%-20s %9s" $name none]
             continue
         }
-        set failing [llength [class_paths $selectors 100000 0]]
-        puts [format "%-20s %9.1f %8d  %s" $name [sta::time_sta_ui [$worst slack]] $failing \
+        set ends [dict create]
+        foreach path_end [class_paths $selectors 1000000 0] {
+            dict set ends [get_full_name [$path_end pin]] 1
+        }
+        foreach end [dict keys $ends] {
+            if {![dict exists $all_failing $end]} {
+                error "class $name fails at $end, which the failing endpoints do not hold"
+            }
+            dict incr classed $end
+        }
+        puts [format "%-20s %9.1f %8d  %s" $name [sta::time_sta_ui [$worst slack]] [dict size $ends] \
                   [get_full_name [$worst pin]]]
+    }
+
+    # The last class holds every failing endpoint that no class above takes
+    set others {}
+    set other_worst ""
+    dict for {end path_end} $all_failing {
+        if {[dict exists $classed $end]} {
+            continue
+        }
+        lappend others $end
+        if {$other_worst eq "" || [$path_end slack] < [$other_worst slack]} {
+            set other_worst $path_end
+        }
+    }
+    if {$other_worst eq ""} {
+        puts [format "%-20s %9s %8d" "other" - 0]
+    } else {
+        puts [format "%-20s %9.1f %8d  %s" "other" [sta::time_sta_ui [$other_worst slack]] [llength $others] \
+                  [get_full_name [$other_worst pin]]]
+    }
+    set shared 0
+    foreach count [dict values $classed] {
+        if {$count > 1} {
+            incr shared
+        }
+    }
+    set total_failing [dict size $all_failing]
+    puts [format "failing endpoints %d: %d in the classes (%d in more than one), %d in no class" \
+              $total_failing [dict size $classed] $shared [llength $others]]
+    if {[dict size $classed] + [llength $others] != $total_failing} {
+        error "the classes and the last class hold [expr {[dict size $classed] + [llength $others]}]\
+               of $total_failing failing endpoints"
+    }
+    if {[llength $others] > 0} {
+        set other_units [dict create]
+        foreach end $others {
+            set pin [get_pins -quiet $end]
+            if {[llength $pin] == 0} {
+                set unit port
+            } else {
+                set unit [unit_of [get_full_name [get_cells -of_objects $pin]]]
+            }
+            dict lappend other_units [expr {$unit eq "" ? "top level" : $unit}] $end
+        }
+        puts "failing endpoints in no class, by unit"
+        foreach unit [lsort [dict keys $other_units]] {
+            set ends [lsort [dict get $other_units $unit]]
+            set shown [lrange $ends 0 2]
+            puts [format "  %-18s %5d  %s%s" $unit [llength $ends] [join $shown {, }] \
+                      [expr {[llength $ends] > 3 ? " and [expr {[llength $ends] - 3}] more" : ""}]]
+        }
     }
 
     # Cells that the swap after LVT repair would take to SLVT, counted by
@@ -145,7 +213,12 @@ proc run_classes {} {
     set counted [dict create]
     set by_unit [dict create]
     set ends_by_unit [dict create]
-    set path_ends [find_timing_paths -path_delay max -group_path_count $::slvt_path_count -slack_max 0]
+    # The swap's own path count; a test may lower it
+    set path_count $::slvt_path_count
+    if {[info exists ::env(GRADE_PATH_COUNT)]} {
+        set path_count $::env(GRADE_PATH_COUNT)
+    }
+    set path_ends [find_timing_paths -path_delay max -group_path_count $path_count -slack_max 0]
     foreach path_end $path_ends {
         set end_unit [unit_of [get_full_name [get_cells -of_objects [$path_end pin]]]]
         if {$end_unit eq ""} {
@@ -179,7 +252,7 @@ proc run_classes {} {
     set swapped [tcl::mathop::+ 0 {*}[dict values $by_unit]]
     puts ""
     puts [format "cells on the %d failing paths (at most %d a group) that would go to SLVT" \
-              [llength $path_ends] $::slvt_path_count]
+              [llength $path_ends] $path_count]
     puts [format "%-20s %8s %8s" unit endpoints cells]
     foreach unit [lsort -unique [concat [dict keys $by_unit] [dict keys $ends_by_unit]]] {
         set ends [expr {[dict exists $ends_by_unit $unit] ? [dict get $ends_by_unit $unit] : 0}]
@@ -192,6 +265,9 @@ proc run_classes {} {
 
     if {[llength $empty] > 0} {
         error "no path in class: [join $empty {, }]"
+    }
+    if {[llength $path_ends] != $total_failing} {
+        error "the unit table counts [llength $path_ends] of $total_failing failing endpoints"
     }
 }
 

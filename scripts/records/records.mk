@@ -89,3 +89,10 @@ grade-paths-selftest: $(GRADE_PATHS_SPEF)
 	       echo "grade-paths-selftest: failed, but not on an empty class"; exit 1; }
 	@echo "grade-paths-selftest: failed as it must with the ports unconstrained:" \
 	  "$$(grep -h '^FAIL' $(GRADE_PATHS_OUT)/selftest/clocks_only.log)"
+	@if GRADE_PATH_COUNT=100 $(call grade_paths_run,$(GRADE_PATHS_SDC),$(GRADE_PATHS_OUT)/selftest/short_count.log); then \
+	  echo "grade-paths-selftest: passed with a unit table of 100 paths a group"; exit 1; fi
+	@grep -q '^FAIL  grade paths: the unit table counts' $(GRADE_PATHS_OUT)/selftest/short_count.log \
+	  || { tail -n 5 $(GRADE_PATHS_OUT)/selftest/short_count.log; \
+	       echo "grade-paths-selftest: failed, but not on the endpoint count"; exit 1; }
+	@echo "grade-paths-selftest: failed as it must with 100 paths a group:" \
+	  "$$(grep -h '^FAIL' $(GRADE_PATHS_OUT)/selftest/short_count.log)"
