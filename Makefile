@@ -41,7 +41,7 @@ FORCE:
 
 include $(TOOLS_MK)
 
-.PHONY: record-paths lockup-report hold-buffers all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest check-spares-selftest clean-pnr FORCE
+.PHONY: record-paths lockup-report hold-buffers hold-setup hold-setup-selftest all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest check-spares-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
 
 # Stamps must not be intermediate, because make looks through an intermediate
@@ -305,6 +305,28 @@ hold-buffers: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	  > $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt; exit 1; }
 	@sed -n '/^hold buffers of/,$$p' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt
+
+# The ends of the hold cell chains timed for setup at SS on extracted wires:
+# an end that keeps less than HOLD_SETUP_REQUIRED_PS fails. The self-test
+# asks 1 ns of every end, which no layout keeps.
+HOLD_SETUP_REQUIRED_PS ?= 0
+hold_setup_run = HOLD_SETUP=1 HOLD_SETUP_REQUIRED_PS=$(1) HOLD_STAGE=$(ROUTED_STAGE) PNR_DIR=$(PNR_DIR) \
+  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(SYNTH_SDC) $(PNR_EXE) -exit scripts/hold_buffers.tcl > $(2) 2>&1
+
+hold-setup: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	@$(call hold_setup_run,$(HOLD_SETUP_REQUIRED_PS),$(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup.txt) \
+	  || { grep -h '^FAIL' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup.txt \
+	       || tail -n 20 $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup.txt; exit 1; }
+	@sed -n '/^hold buffers of/,$$p' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup.txt
+
+hold-setup-selftest: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	@if $(call hold_setup_run,1000,$(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup_selftest.txt); then \
+	  echo "hold-setup-selftest: passed with 1 ns asked of every end"; exit 1; fi
+	@grep -q '^FAIL  hold buffers: [0-9]* ends behind hold cells' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup_selftest.txt \
+	  || { tail -n 20 $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup_selftest.txt; \
+	       echo "hold-setup-selftest: failed, but not on the ends"; exit 1; }
+	@echo "hold-setup-selftest: failed as it must with 1 ns asked of every end:" \
+	  "$$(grep -h '^FAIL' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_setup_selftest.txt)"
 
 # =============================================================================
 # Floorplan and scan checks

@@ -70,7 +70,7 @@ G15_CHECKS = POWER_BENCH=$(ECO3_SRC)/tb/fft_engine_tb.sv POWER_RTL_FILES="$(ECO3
              POWER_PLUSARGS=+period_ns=0.6666 SRAM_OFFSET_SS_MAX=454 VIEWS_DIR=views/g15
 
 .PHONY: g15 g15-layout g15-final g15-checks g15-equiv g15-scan-shift g15-route-check g15-early g15-clock-report \
-        g15-sram-clock-offset g15-hold-buffers g15-targets g15-power-reports g15-handoff g15-lef-pins \
+        g15-sram-clock-offset g15-hold-buffers g15-hold-setup g15-targets g15-power-reports g15-handoff g15-lef-pins \
         g15-scan-capture g15-race-test g15-ci g15-signoff
 
 # The routed layout and its GDS; g15-final adds the routed floorplan and
@@ -105,6 +105,9 @@ g15-sram-clock-offset: g15-layout
 g15-hold-buffers: g15-layout
 	+$(G15_MAKE) hold-buffers
 
+g15-hold-setup: g15-layout
+	+$(G15_MAKE) hold-setup hold-setup-selftest
+
 g15-targets: g15-layout
 	+$(G15_MAKE) $(G15_CHECKS) target-checks target-selftests
 
@@ -138,7 +141,7 @@ g15-ci: g15-sources
 	$(MAKE) g15-route-check g15-early g15-equiv
 
 # Sign-off's frozen table starts from the 1.3 layout, so it is built first
-g15-signoff: eco3 g15-ci g15-final g15-check-spares-selftest g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-targets \
+g15-signoff: eco3 g15-ci g15-final g15-check-spares-selftest g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-hold-setup g15-targets \
              g15-power-reports g15-lef-pins g15-scan-capture g15-race-test
 	signoff run $(G15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
