@@ -481,7 +481,7 @@ integration datasheet alone. The review recomputed the specification's Tables 21
 worked the failing paths of its Table 22 through the repair, clock, hold
 and floorplan plans. The grade's scripts, netlists and layout were not
 seen. Table 5 gives the findings with the make target or sign-off check
-that showed each one met, and its state after runs r57 to r59.
+that showed each one met, and its state after runs r57 to r61.
 
 .. list-table:: Table 5. Review findings on the 1.5 GHz grade
    :header-rows: 1
@@ -558,7 +558,9 @@ that showed each one met, and its state after runs r57 to r59.
      - Each failing endpoint falls in a class, with a last class for the
        rest, and both tables give the same total.
      - ``make grade-paths`` (class totals against the endpoint count)
-     - open: unclassed endpoints are still not listed
+     - closed: a last class holds the 82 unclassed endpoints, listed by
+       unit; Table 22 and Table 23 both count 1,023, and the script fails
+       when they differ (self-test with a short unit table)
    * - G5
      - serious
      - The outline of 1.3 holds the grade within 62.5 to 63.5% only for a
@@ -627,9 +629,12 @@ that showed each one met, and its state after runs r57 to r59.
        at the capture register) and gives a bound for each class of
        Table 26. The report lists the endpoints that carry hold cells and
        fail setup at SS.
-     - ``make g15-hold-buffers`` (bounds by class, endpoints in conflict),
-       sign-off ``slack``
-     - open: 6,785 hold buffers counted by class (r57), no bound set
+     - ``make g15-hold-buffers`` (counts by class), ``make
+       g15-hold-setup`` (endpoints in conflict), sign-off ``slack``
+     - open in part: the fix is named (section 17.6) and ``make
+       hold-setup`` lists ends behind hold cells that miss setup at SS:
+       none of 5,105 on the grade (r61), 35 within 20 ps; 6,785 hold
+       buffers counted by class (r57), no bound by class set
    * - G9
      - moderate
      - Section 17.8 fixes 16 control and 33 datapath clusters, while the
@@ -718,8 +723,10 @@ that showed each one met, and its state after runs r57 to r59.
        bench and the race test run with ``clk`` at 666.6 ps.
      - sign-off ``crossings``, ``constrained``, ``bench`` and ``gatesim``
        with the grade's clocks, ``make g15-race-test``
-     - open: sign-off's bench runs at 666.6 ps; the race test runs at
-       its own clock ratio
+     - closed: section 17.1 restates the spacing at 666.6 ps; sign-off's
+       bench runs at 666.6 ps, and the race test runs with ``clk`` at
+       666.6 ps (0 of 1,584 trials broken on the grade, 128 on 1.2 at the
+       same ratio); its trials run with the core clock stopped
 
 The review also recomputed these and found them consistent: the budgets
 of Table 21, each 74.1 ps below Table 10, the outline figures of Table 24

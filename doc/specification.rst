@@ -1327,6 +1327,23 @@ equal the core period, as in the released constraints.
    reset inputs                740.7      666.6      maximum delay from ``rst_n`` and ``reg_rst_n``
    ==========================  =========  =========  ================================================
 
+The done event of section 16.2 rests on the crossing bound and on the
+spacing of events, and both hold at 666.6 ps. The done bus holds for at
+least 32 ``clk`` cycles, 21.3 ns, against at most 12.7 ns from a done
+toggle to the accept edge (the 666.6 ps bound and three ``reg_clk``
+periods), so the sample at the edge before the accept edge takes the
+event's values with 8.7 ns to spare, after a stable bus of at least one
+``reg_clk`` period less 666.6 ps (3.3 ns). A sample flop that goes
+metastable at another edge has one ``reg_clk`` period less the path to the
+flags to settle, as in 1.3, since ``reg_clk`` is unchanged. The clocks now
+run 6.0 ``clk`` cycles to a ``reg_clk`` cycle against 5.4. The grade's
+sign-off runs the RTL and gate-level benches with ``clk`` at 666.6 ps, and
+the race test of section 16.6 runs on the grade's final netlist with
+``clk`` at 666.6 ps (``make g15-race-test``). The race test's trials move
+the done bus with the core clock stopped, so the clock ratio enters them
+only through the reset and start-up that come before; its run on 1.2 at
+the same ratio breaks the rule in 128 of 1,584 trials, as at 740 ps.
+
 17.2 The 1.3 layout at 666.6 ps
 -------------------------------
 
@@ -1363,6 +1380,8 @@ at both periods and the endpoints that fail at 666.6 ps.
    crossing            ``clk`` to ``reg_clk``                               +357.5    +283.4    0
    crossing            ``reg_clk`` to ``clk``                               +572.8    +498.7    0
    reset inputs        from ``rst_n`` and ``reg_rst_n``                     +296.7    +222.6    0
+   other               failing endpoints that no class above takes          none      -47.3     82
+   total               failing endpoints, each counted once                 none      -56.3     1,023
    ==================  ===================================================  ========  ========  =======
 
 The lane arithmetic misses by 49 to 56 ps: the radix-5 products (-56.3 ps
@@ -1377,6 +1396,18 @@ by 2.4 ps, and it carries three hold cells of 106 ps in all. The read
 crossbars, the SRAM reads, the input stream, the register port, both
 crossings and the reset inputs meet 666.6 ps as they were laid out for
 740.7 ps.
+
+The last class holds the 82 failing endpoints that no class takes, so the
+table and Table 23 count the same 1,023, and no endpoint falls in two
+classes. At 740.7 ps nothing fails, so it is empty there. By unit they are
+34 inner registers of the radix-5 butterfly (worst -47.3 ps at
+``center_re_q3``), 7 each of the radix-2 and radix-3 butterflies (inputs
+of the multipliers and sums), 15 clock-gate enables of ``line_out`` that
+``out_ready`` does not drive, 9 registers of ``addr_gen``, 7 of ``line_in``
+and 3 bank write-data registers whose paths start at neither a lane output
+nor a select. The script lists them by unit and fails when the classes,
+the last class and the unit table disagree on the count; its self-test
+runs the unit table with 100 paths a group and must fail on the count.
 
 These are paths of a layout that was repaired for 740.7 ps, so they show
 where the grade needs repair, SLVT or better placement, and not what its
@@ -1581,6 +1612,19 @@ which misses by 2.4 ps with three hold cells on it. The flow repairs setup
 again after hold repair, as the released flow does, and the grade's counts
 are compared with 1.0's by class.
 
+Where an end's hold cells would take more than its setup slack, the fix is
+to move the cells onto the short branch, ahead of the gate where the short
+and long paths meet, or to clock the capture register later; setup repair
+after hold repair cannot take them out. ``make hold-setup`` finds such
+ends: it times every end of a hold cell chain for setup at SS on the
+layout's extracted wires and fails on any end below the required slack (0
+ps), and its self-test asks 1 ns of every end. On the grade's final layout
+(run r61) the 6,785 hold cells end at 5,105 pins, 810 behind scan-shift
+cells, 979 SRAM inputs, 3,296 functional ends and 20 ports. None misses
+setup; 35 functional ends keep less than 20 ps, the closest a rounding
+register with +2.0 ps behind one hold cell, and every scan, SRAM and port
+end keeps more than 199 ps. No bound on the count of each class is set.
+
 17.7 SRAM clock offset
 ----------------------
 
@@ -1677,9 +1721,11 @@ shows them. A retimed path keeps:
 17.10 Results
 -------------
 
-The grade's final layout (runs r57 to r59, commit 2837516) meets every
-target of this specification at 666.6 ps. Table 28 gives its main figures
-beside those of 1.3.
+The grade's final layout (runs r57 and r58, commit 2837516) meets every
+target of this specification at 666.6 ps, and the release run r60 from a
+clean checkout of fcc5a76, which rebuilt the same layout, gave SIGNOFF
+PASS at the release bars. Table 28 gives its main figures beside those of
+1.3.
 
 .. table:: Table 28. The grade against 1.3
 
@@ -1704,7 +1750,8 @@ inside ``reg_clk`` with 10 ps more uncertainty than the constraints give,
 because sign-off takes the port delays of ``reg_clk`` from another
 reference register, which the layout's timing reached 10 ps later at FF
 (run r57). The hold buffers grew with the SRAM-input and functional
-classes, and no bound by class was set.
+classes, and no bound by class was set; none of them stands on an end
+that misses setup at SS (section 17.6).
 
 Appendix A. Bank map tables
 ===========================

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r57.rst: runs r55 to r57, the 1.5 GHz grade
+.. r57.rst: runs r55 to r62, the 1.5 GHz grade
 .. ===========================================================================
 
 =================================================
-Runs r55 to r57: the 1.5 GHz grade (release 1.4)
+Runs r55 to r62: the 1.5 GHz grade (release 1.4)
 =================================================
 
 1. What was run
@@ -169,5 +169,53 @@ Every other check passed, ``record`` (25 of 25), ``faults`` (2 of 2),
 checkout had built the grade alone, and the frozen table starts from the
 1.3 layout. ``--only frozen`` in the project's checkout, which holds that
 layout, passed (2 of 2). ``make g15-signoff`` now builds the 1.3 layout
-first. The release run was not repeated, so the grade stays unsigned at
-the release bars until it is.
+first. The release run was repeated as r60 (section 6).
+
+6. r60 to r62: release, review items and 1.3 again
+==================================================
+
+r60 ran ``make g15-signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` from a
+clean checkout of fcc5a76 with an empty HOME. It built 1.0 to 1.3 and the
+grade, ran the grade's own checks and self-tests, and ended in::
+
+    SIGNOFF PASS fft_engine_g15: 31 passed; not applicable: lock, antenna, levels
+
+The whole make took 1 h 49 min, with a peak of 10.6 GB. ``frozen`` passed
+(2 of 2) on the 1.3 layout that the checkout built, ``faults`` 2 of 2,
+``record`` 25 of 25 against runs/signoff.csv, and the figures equal r58's:
+setup +9.5 ps, hold +7.7 ps, 106.77 mW, die 45,271 um2. ``lock`` is not
+applicable outside the folder that holds the locked limits. The final
+DEFs of 1.0, 1.1, 1.2, 1.3 and the grade in that checkout have the same
+checksums as in the project's own.
+
+r61 ran the checks added for the review's findings G4, G8 and G13 in the
+project's checkout, on the layouts of r57 and r53:
+
+- ``make grade-paths`` on the 1.3 layout at 666.6 ps: a last class holds
+  the 82 failing endpoints that no class takes (worst -47.3 ps at an inner
+  register of the radix-5 butterfly), so classes and units both count
+  1,023; ``make grade-paths-selftest`` fails as it must with the unit
+  table cut to 100 paths a group.
+- ``make g15-race-test`` with ``clk`` at 666.6 ps: 0 of 1,584 trials break
+  the rule; the self-test on 1.2 at the same period breaks it in 128, and a
+  period out of range stops the bench.
+- ``make g15-hold-setup``: the 6,785 hold cells end at 5,105 pins, none
+  below 0 ps of setup slack at SS on the layout's extraction, 35
+  functional ends within 20 ps (worst +2.0 ps); the self-test, which asks
+  1 ns of every end, fails on 5,029 ends.
+
+r62 ran the 1.3 configuration again at the release bars in the checkout of
+r60: the own checks of ``make eco3-signoff``, then ``signoff run
+signoff/fft_engine_eco3.toml --release -j 8``. Its first attempt stopped at
+``make eco3-gds-xor``, which compares with the 1.2 GDS that only ``make
+signoff``'s earlier steps had built; the target now builds it (92de0bc),
+and r62 built it by hand (``make eco2 eco3-gds-xor race-test-releases``:
+only the allowed 12 of 45 layers differ, the race test breaks 128 of 1,584
+trials on 1.2 and none on 1.3) before the hold buffer, lockup and spare
+self-test steps and the sign-off run::
+
+    SIGNOFF PASS fft_engine_eco3: 31 passed; not applicable: lock, antenna, levels
+
+The sign-off run took 32 min 51 s with a peak of 10.8 GB. 1.0, 1.1 and 1.2
+were not run again; their layouts in that checkout have the checksums of
+the project's, and r54 signed them off.

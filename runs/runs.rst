@@ -78,6 +78,9 @@ are estimates. Runs marked with a record have a page in this folder.
    r57  2837516   grade ECO      +2.0      0         +4.6   23        0    63.25%  89,081  r57
    r58  2837516   grade record   +2.0      0         +4.6   23        0    63.25%  89,081  r57
    r59  27c0b08   grade release  +2.0      0         +4.6   23        0    63.25%  89,081  r57
+   r60  fcc5a76   grade release  +2.0      0         +4.6   23        0    63.25%  89,081  r57
+   r61  1d0befc   grade checks   --        --        --     --        --   --      --      r57
+   r62  fcc5a76   release        +13.3     0         +7.7   --        0    63.49%  +0      r57
    ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -113,4 +116,9 @@ four sign-off configurations at the release bars. Runs r55 to r59 are the
 the SRAM tap drivers (its last outline of 614 rows shown), r57 the final
 layout with the project's checks and sign-off's timing groups, r58 the
 recording run from a clean checkout and r59 the release run. Their Cells
-are the standard cells at global route, as for 1.0.
+are the standard cells at global route, as for 1.0. r60 repeated the
+release run from a clean checkout of fcc5a76 and passed. r61 ran the checks
+added for review items G4, G8 and G13 on the existing layouts, with no
+flow run. r62 ran the 1.3 configuration again at the release bars in the
+checkout of r60, whose 1.3 layout has the same DEF checksum as the
+project's checkout.
