@@ -216,6 +216,20 @@ self-test steps and the sign-off run::
 
     SIGNOFF PASS fft_engine_eco3: 31 passed; not applicable: lock, antenna, levels
 
-The sign-off run took 32 min 51 s with a peak of 10.8 GB. 1.0, 1.1 and 1.2
-were not run again; their layouts in that checkout have the checksums of
-the project's, and r54 signed them off.
+The sign-off run took 32 min 51 s with a peak of 10.8 GB.
+
+r63, r64 and r65 ran 1.2, 1.1 and 1.0 the same way in that checkout, one
+sign-off run at a time, each after the own checks that its make target
+runs first (``make eco2-signoff``, ``make eco1-signoff``, and for 1.0 the
+released layout's checks, targets, power reports and views of ``make
+signoff``), all of which passed::
+
+    SIGNOFF PASS fft_engine_eco2: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS fft_engine_eco1: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS fft_engine: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The sign-off runs took 33 min 51 s, 30 min 48 s and 30 min 15 s, with
+peaks of 11.8, 11.5 and 9.9 GB. So all five configurations passed at
+the release bars in one clean checkout of fcc5a76, by their own make
+targets in turn rather than by one ``make signoff``; the scan capture test
+of the four releases, which ``make signoff`` runs, was last run in r54.

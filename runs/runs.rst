@@ -81,6 +81,9 @@ are estimates. Runs marked with a record have a page in this folder.
    r60  fcc5a76   grade release  +2.0      0         +4.6   23        0    63.25%  89,081  r57
    r61  1d0befc   grade checks   --        --        --     --        --   --      --      r57
    r62  fcc5a76   release        +13.3     0         +7.7   --        0    63.49%  +0      r57
+   r63  fcc5a76   release        +13.3     0         +7.7   47        0    63.49%  +617    r57
+   r64  fcc5a76   release        +13.3     0         +7.7   47        0    63.3%   +274    r57
+   r65  fcc5a76   release        +13.2     0         +6.4   47        0    63.3%   85,097  r57
    ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -121,4 +124,5 @@ release run from a clean checkout of fcc5a76 and passed. r61 ran the checks
 added for review items G4, G8 and G13 on the existing layouts, with no
 flow run. r62 ran the 1.3 configuration again at the release bars in the
 checkout of r60, whose 1.3 layout has the same DEF checksum as the
-project's checkout.
+project's checkout, and r63, r64 and r65 ran 1.2, 1.1 and 1.0 there in
+turn; all four passed.
