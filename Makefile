@@ -41,7 +41,7 @@ FORCE:
 
 include $(TOOLS_MK)
 
-.PHONY: record-paths lockup-report hold-buffers hold-setup hold-setup-selftest all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest check-spares-selftest clean-pnr FORCE
+.PHONY: record-paths lockup-report hold-buffers hold-bounds hold-bounds-selftest hold-setup hold-setup-selftest all pnr place floorplan cts global-route route eco gds final pictures figures clock-report clock-report-selftest sram-clock-offset sram-clock-offset-selftest check-floorplan check-floorplan-routed check-floorplan-selftest check-spares-selftest clean-pnr FORCE
 .DELETE_ON_ERROR:
 
 # Stamps must not be intermediate, because make looks through an intermediate
@@ -306,6 +306,29 @@ hold-buffers: $(PNR_DIR)/$(ROUTED_STAGE).odb
 	  || { tail -n 20 $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt; exit 1; }
 	@sed -n '/^hold buffers of/,$$p' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_buffers.txt
 
+# Hold cells by class against HOLD_CLASS_BOUNDS, on the routed database as it
+# stands, with nothing rebuilt; the self-test bounds every class at one cell
+hold-bounds:
+	@test -n "$(HOLD_CLASS_BOUNDS)" || { echo "hold-bounds: HOLD_CLASS_BOUNDS is not set"; exit 1; }
+	@test -f $(PNR_DIR)/$(ROUTED_STAGE).odb || { echo "hold-bounds: no $(PNR_DIR)/$(ROUTED_STAGE).odb"; exit 1; }
+	@mkdir -p $(PNR_DIR)/reports
+	@HOLD_CLASS_BOUNDS="$(HOLD_CLASS_BOUNDS)" HOLD_STAGE=$(ROUTED_STAGE) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+	  $(PNR_EXE) -exit scripts/hold_buffers.tcl > $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds.txt 2>&1 \
+	  || { grep -h '^FAIL' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds.txt \
+	       || tail -n 20 $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds.txt; exit 1; }
+	@grep -h '^PASS' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds.txt
+
+hold-bounds-selftest: $(PNR_DIR)/$(ROUTED_STAGE).odb
+	@if HOLD_CLASS_BOUNDS="scan_shift 1 sram_input 1 functional 1 port 1 total 1" HOLD_STAGE=$(ROUTED_STAGE) \
+	    PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR_EXE) -exit scripts/hold_buffers.tcl \
+	    > $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds_selftest.txt 2>&1; then \
+	  echo "hold-bounds-selftest: passed with every class bounded at one cell"; exit 1; fi
+	@grep -q '^FAIL  hold cells: [0-9]* classes over their bounds' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds_selftest.txt \
+	  || { tail -n 20 $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds_selftest.txt; \
+	       echo "hold-bounds-selftest: failed, but not on the bounds"; exit 1; }
+	@echo "hold-bounds-selftest: failed as it must with every class bounded at one cell:" \
+	  "$$(grep -h '^FAIL  hold cells:' $(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_bounds_selftest.txt)"
+
 # The ends of the hold cell chains timed for setup at SS on extracted wires:
 # an end that keeps less than HOLD_SETUP_REQUIRED_PS fails. The self-test
 # asks 1 ns of every end, which no layout keeps.
@@ -473,6 +496,7 @@ include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
 include g15/g15.mk
+include g15b/g15b.mk
 
 SIGNOFF_CONFIG := signoff/fft_engine.toml
 SIGNOFF_JOBS   ?= 6

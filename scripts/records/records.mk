@@ -96,3 +96,30 @@ grade-paths-selftest: $(GRADE_PATHS_SPEF)
 	       echo "grade-paths-selftest: failed, but not on the endpoint count"; exit 1; }
 	@echo "grade-paths-selftest: failed as it must with 100 paths a group:" \
 	  "$$(grep -h '^FAIL' $(GRADE_PATHS_OUT)/selftest/short_count.log)"
+
+# =============================================================================
+# Hold causes
+# =============================================================================
+
+# Every end behind hold cells of a stage, timed for hold at FF with one
+# corner loaded: launch and capture arrivals, gates, the data delay without
+# the cells and the slack without them (specification, section 18.1)
+HOLD_CAUSES_STAGE ?= $(ROUTED_STAGE)
+HOLD_CAUSES_TABLE  = $(PNR_DIR)/reports/$(HOLD_CAUSES_STAGE)_hold_causes.csv
+
+.PHONY: hold-causes hold-causes-grade
+
+hold-causes: $(PNR_DIR)/$(HOLD_CAUSES_STAGE).odb
+	@mkdir -p $(PNR_DIR)/reports
+	@HOLD_STAGE=$(HOLD_CAUSES_STAGE) HOLD_CAUSES_OUT=$(HOLD_CAUSES_TABLE) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+	  PNR_SDC=$(SYNTH_SDC) $(PNR_EXE) -exit scripts/records/hold_causes.tcl > $(PNR_DIR)/logs/hold_causes.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/hold_causes.log; exit 1; }
+	@grep -h '^hold causes of' $(PNR_DIR)/logs/hold_causes.log
+	@$(PYTHON) scripts/records/hold_causes_summary.py $(notdir $(BUILD))=$(HOLD_CAUSES_TABLE)
+
+# 1.0's final layout against the grade's
+hold-causes-grade:
+	$(MAKE) hold-causes
+	$(MAKE) g15-hold-causes
+	$(PYTHON) scripts/records/hold_causes_summary.py 1.0=$(PNR_DIR)/reports/$(ROUTED_STAGE)_hold_causes.csv \
+	  grade=$(G15_PNR)/reports/$(ROUTED_STAGE)_hold_causes.csv
