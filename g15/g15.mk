@@ -26,42 +26,6 @@ G15_VARS = G15=1 BUILD=$(G15_DIR) RTL_FILES="$(ECO3_RTL)" SYNTH_EFFORT=high \
 
 G15_MAKE = $(MAKE) --no-print-directory $(G15_VARS)
 
-.PHONY: g15-sources g15-synth g15-floorplan g15-place g15-cts g15-spares g15-global-route g15-route g15-eco \
-        g15-figures
-
-g15-sources: eco3-sources
-
-g15-synth: g15-sources
-	+$(G15_MAKE) synth
-
-g15-floorplan: g15-synth
-	+$(G15_MAKE) floorplan
-
-g15-place: g15-synth
-	+$(G15_MAKE) place pictures
-
-g15-cts: g15-synth
-	+$(G15_MAKE) cts
-
-g15-spares: g15-synth
-	+$(G15_MAKE) $(G15_PNR)/8_spares.odb
-
-g15-global-route: g15-synth
-	+$(G15_MAKE) global-route
-
-g15-route: g15-synth
-	+$(G15_MAKE) route
-
-g15-eco: g15-synth
-	+$(G15_MAKE) eco
-
-g15-figures:
-	@$(G15_MAKE) figures
-
-# =============================================================================
-# Own checks of the grade's layout
-# =============================================================================
-
 # The released checks run in the grade's make, on the grade's build folder.
 # The bench, RTL and clocks for power are the grade's; the SRAM setup bound
 # follows the grade's period (specification, section 17).
@@ -69,81 +33,148 @@ G15_CHECKS = POWER_BENCH=$(ECO3_SRC)/tb/fft_engine_tb.sv POWER_RTL_FILES="$(ECO3
              POWER_SDC=$(G15_SDC_DIR)/func.sdc POWER_CLOCK_SDC=$(G15_SDC_DIR)/clocks_func.sdc \
              POWER_PLUSARGS=+period_ns=0.6666 SRAM_OFFSET_SS_MAX=454 VIEWS_DIR=views/g15
 
-.PHONY: g15 g15-layout g15-final g15-checks g15-equiv g15-scan-shift g15-route-check g15-early g15-clock-report \
-        g15-sram-clock-offset g15-hold-buffers g15-hold-setup g15-targets g15-power-reports g15-handoff g15-lef-pins \
-        g15-scan-capture g15-race-test g15-ci g15-signoff
-
-# The routed layout and its GDS; g15-final adds the routed floorplan and
-# clock checks
-g15-layout: g15-synth
-	+$(G15_MAKE) eco gds
-
-g15-final: g15-layout
-	+$(G15_MAKE) $(G15_SPARES) final
-
-g15: g15-final
-
-g15-equiv: g15-layout
-	+$(G15_MAKE) equiv
-
-g15-scan-shift: g15-layout
-	+$(G15_MAKE) scan-shift
-
-g15-route-check: g15-layout
-	+$(G15_MAKE) check-floorplan check-floorplan-selftest route-check route-check-selftest
-	+$(G15_MAKE) $(G15_SPARES) check-floorplan-routed
-
-g15-early: g15-place
-	+$(G15_MAKE) SIGNOFF_CONFIG=$(G15_CONFIG) early
-
-g15-clock-report: g15-layout
-	+$(G15_MAKE) clock-report clock-report-selftest lockup-report
-
-g15-sram-clock-offset: g15-layout
-	+$(G15_MAKE) $(G15_CHECKS) sram-clock-offset sram-clock-offset-selftest
-
-g15-hold-buffers: g15-layout
-	+$(G15_MAKE) hold-buffers
-
-g15-hold-setup: g15-layout
-	+$(G15_MAKE) hold-setup hold-setup-selftest
-
-g15-targets: g15-layout
-	+$(G15_MAKE) $(G15_CHECKS) target-checks target-selftests
-
-g15-power-reports: g15-layout
-	+$(G15_MAKE) $(G15_CHECKS) power-reports power-reports-selftest
-
-g15-handoff: g15-layout
-	+$(G15_MAKE) $(G15_CHECKS) handoff handoff-selftest
-
 # The grade's abstract against 1.3's: every pin on its edge and layer, in
 # its order, and the two sizes, since the grade's outline is larger
-g15-lef-pins: g15-handoff
-	$(PYTHON) scripts/handoff/compare_lef_pins.py --order views/eco3/fft_engine.lef $(G15_DIR)/handoff/fft_engine.lef
-	@sed '0,/^\( *RECT \+\)\([0-9.]\+\) /s//\1999 /' $(G15_DIR)/handoff/fft_engine.lef > $(G15_DIR)/handoff/moved_pin.lef
-	@if $(PYTHON) scripts/handoff/compare_lef_pins.py --order views/eco3/fft_engine.lef $(G15_DIR)/handoff/moved_pin.lef \
-	    > $(G15_DIR)/handoff/moved_pin.log; then \
-	  echo "g15-lef-pins: the readback passed a moved pin"; exit 1; fi
-	@echo "g15-lef-pins: failed as it must on a moved pin: $$(head -n 1 $(G15_DIR)/handoff/moved_pin.log)"
+G15_LEF_PINS_ARGS := --order
 
-g15-scan-capture: g15-layout
-	+$(G15_MAKE) scan-capture
+# The floorplan check of the grade's routed layout with its spare plan
+G15_SPARES := CHECK_SPARES=$(G15_PNR)/spare_plan.tcl
 
-g15-race-test: g15-layout
-	+$(G15_MAKE) race-test RACE_LABEL=g15 RACE_PLUSARGS=+core_period_ns=0.6666
+# The grade's RTL is 1.3's, patched in the 1.3 build folder
+.PHONY: g15-sources
+g15-sources: eco3-sources
 
-# Lock, design and bench of the grade, its flow through routing and the
-# final stage with the router and floorplan checks, the early sign-off of its
-# placed database and the equivalence of its last netlist
-g15-ci: g15-sources
-	signoff run $(G15_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(G15_DIR)/signoff/function
-	$(MAKE) g15-route-check g15-early g15-equiv
+# =============================================================================
+# Targets of a layout on the grade
+# =============================================================================
+
+# Each layout built on the grade (the grade itself, and its revisions) gets
+# these targets under its own prefix ($(1)), from the variables of the same
+# stem ($(2)_VARS, _DIR, _CONFIG, _CHECKS, _SPARES, _LEF_PINS_ARGS, and
+# _HOLD and _SIGNOFF_CHECKS where it has more to check).
+define grade_targets
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-spares $(1)-global-route $(1)-route $(1)-eco \
+        $(1)-figures
+
+$(1)-synth: g15-sources
+	+$$($(2)_MAKE) synth
+
+$(1)-floorplan: $(1)-synth
+	+$$($(2)_MAKE) floorplan
+
+$(1)-place: $(1)-synth
+	+$$($(2)_MAKE) place pictures
+
+$(1)-cts: $(1)-synth
+	+$$($(2)_MAKE) cts
+
+$(1)-spares: $(1)-synth
+	+$$($(2)_MAKE) $$($(2)_PNR)/8_spares.odb
+
+$(1)-global-route: $(1)-synth
+	+$$($(2)_MAKE) global-route
+
+$(1)-route: $(1)-synth
+	+$$($(2)_MAKE) route
+
+$(1)-eco: $(1)-synth
+	+$$($(2)_MAKE) eco
+
+$(1)-figures:
+	@$$($(2)_MAKE) figures
+
+.PHONY: $(1) $(1)-layout $(1)-final $(1)-checks $(1)-equiv $(1)-scan-shift $(1)-route-check $(1)-early \
+        $(1)-clock-report $(1)-sram-clock-offset $(1)-hold-buffers $(1)-hold-setup $(1)-hold-causes $(1)-targets \
+        $(1)-power-reports $(1)-handoff $(1)-lef-pins $(1)-scan-capture $(1)-race-test $(1)-ci $(1)-signoff
+
+# The routed layout and its GDS; $(1)-final adds the routed floorplan and
+# clock checks
+$(1)-layout: $(1)-synth
+	+$$($(2)_MAKE) eco gds
+
+$(1)-final: $(1)-layout
+	+$$($(2)_MAKE) $$($(2)_SPARES) final
+
+$(1): $(1)-final
+
+$(1)-equiv: $(1)-layout
+	+$$($(2)_MAKE) equiv
+
+$(1)-scan-shift: $(1)-layout
+	+$$($(2)_MAKE) scan-shift
+
+$(1)-route-check: $(1)-layout
+	+$$($(2)_MAKE) check-floorplan check-floorplan-selftest route-check route-check-selftest
+	+$$($(2)_MAKE) $$($(2)_SPARES) check-floorplan-routed
+
+$(1)-early: $(1)-place
+	+$$($(2)_MAKE) SIGNOFF_CONFIG=$$($(2)_CONFIG) early
+
+$(1)-clock-report: $(1)-layout
+	+$$($(2)_MAKE) clock-report clock-report-selftest lockup-report
+
+$(1)-sram-clock-offset: $(1)-layout
+	+$$($(2)_MAKE) $$($(2)_CHECKS) sram-clock-offset sram-clock-offset-selftest
+
+$(1)-hold-buffers: $(1)-layout
+	+$$($(2)_MAKE) $$($(2)_HOLD) hold-buffers
+
+$(1)-hold-setup: $(1)-layout
+	+$$($(2)_MAKE) hold-setup hold-setup-selftest
+
+$(1)-hold-causes: $(1)-layout
+	+$$($(2)_MAKE) hold-causes
+
+$(1)-targets: $(1)-layout
+	+$$($(2)_MAKE) $$($(2)_CHECKS) target-checks target-selftests
+
+$(1)-power-reports: $(1)-layout
+	+$$($(2)_MAKE) $$($(2)_CHECKS) power-reports power-reports-selftest
+
+$(1)-handoff: $(1)-layout
+	+$$($(2)_MAKE) $$($(2)_CHECKS) handoff handoff-selftest
+
+# The abstract's readback against 1.3's, which must fail on a moved pin
+$(1)-lef-pins: $(1)-handoff
+	$$(PYTHON) scripts/handoff/compare_lef_pins.py $$($(2)_LEF_PINS_ARGS) views/eco3/fft_engine.lef $$($(2)_DIR)/handoff/fft_engine.lef
+	@sed '0,/^\( *RECT \+\)\([0-9.]\+\) /s//\1999 /' $$($(2)_DIR)/handoff/fft_engine.lef > $$($(2)_DIR)/handoff/moved_pin.lef
+	@if $$(PYTHON) scripts/handoff/compare_lef_pins.py $$($(2)_LEF_PINS_ARGS) views/eco3/fft_engine.lef $$($(2)_DIR)/handoff/moved_pin.lef \
+	    > $$($(2)_DIR)/handoff/moved_pin.log; then \
+	  echo "$(1)-lef-pins: the readback passed a moved pin"; exit 1; fi
+	@echo "$(1)-lef-pins: failed as it must on a moved pin: $$$$(head -n 1 $$($(2)_DIR)/handoff/moved_pin.log)"
+
+$(1)-scan-capture: $(1)-layout
+	+$$($(2)_MAKE) scan-capture
+
+$(1)-race-test: $(1)-layout
+	+$$($(2)_MAKE) race-test RACE_LABEL=$(1) RACE_PLUSARGS=+core_period_ns=0.6666
+
+# Lock, design and bench, the flow through routing and the final stage with
+# the router and floorplan checks, the early sign-off of the placed database
+# and the equivalence of the last netlist
+$(1)-ci: g15-sources
+	signoff run $$($(2)_CONFIG) --only lock,design,bench -j $$(SIGNOFF_JOBS) --out $$($(2)_DIR)/signoff/function
+	$$(MAKE) $(1)-route-check $(1)-early $(1)-equiv
 
 # Sign-off's frozen table starts from the 1.3 layout, so it is built first
-g15-signoff: eco3 g15-ci g15-final g15-check-spares-selftest g15-scan-shift g15-clock-report g15-sram-clock-offset g15-hold-buffers g15-hold-setup g15-targets \
-             g15-power-reports g15-lef-pins g15-scan-capture g15-race-test
-	signoff run $(G15_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+$(1)-signoff: eco3 $(1)-ci $(1)-final $(1)-check-spares-selftest $(1)-scan-shift $(1)-clock-report \
+              $(1)-sram-clock-offset $(1)-hold-buffers $(1)-hold-setup $(1)-targets $(1)-power-reports \
+              $(1)-lef-pins $(1)-scan-capture $(1)-race-test $$($(2)_SIGNOFF_CHECKS)
+	signoff run $$($(2)_CONFIG) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS)
+
+.PHONY: $(1)-check-spares $(1)-check-spares-selftest
+
+$(1)-check-spares: $(1)-synth
+	+$$($(2)_MAKE) $$($(2)_SPARES) check-floorplan-routed
+
+$(1)-check-spares-selftest: $(1)-synth
+	+$$($(2)_MAKE) $$($(2)_SPARES) spare-plan-selftest $$($(2)_PNR)/spare_selftest.def
+	+$$($(2)_MAKE) $$($(2)_SPARES) ROUTED_DEF=$$($(2)_PNR)/spare_selftest.def check-spares-selftest
+
+endef
+
+$(eval $(call grade_targets,g15,G15))
 
 # =============================================================================
 # Stages of the grade's own, in the grade's make
@@ -215,20 +246,8 @@ $(PNR_DIR)/8_spares.odb: $(call stamp,$(SPARE_PLAN))
 endif
 
 # =============================================================================
-# Spare checks of the grade
+# Spare plan self-test, in the grade's make
 # =============================================================================
-
-# The floorplan check of the grade's routed layout with its spare plan
-G15_SPARES := CHECK_SPARES=$(G15_PNR)/spare_plan.tcl
-
-.PHONY: g15-check-spares g15-check-spares-selftest
-
-g15-check-spares: g15-synth
-	+$(G15_MAKE) $(G15_SPARES) check-floorplan-routed
-
-g15-check-spares-selftest: g15-synth
-	+$(G15_MAKE) $(G15_SPARES) spare-plan-selftest $(G15_PNR)/spare_selftest.def
-	+$(G15_MAKE) $(G15_SPARES) ROUTED_DEF=$(G15_PNR)/spare_selftest.def check-spares-selftest
 
 ifdef G15
 .PHONY: spare-plan-selftest

@@ -7,15 +7,30 @@
 # that each value the grade changes takes the released one's place and every
 # other setting stays the released engine's. The grade's own stages run
 # through here too, so that all of them see one set of settings.
+#
+# GRADE_SETTINGS, where set, lists the settings files to read there, in
+# order, each over the one before: a layout built on the grade names the
+# grade's file first and its own after it. Unset, the grade's file alone.
 
-set grade_settings [file normalize [file join [file dirname [info script]] settings.tcl]]
+set grade_settings [list [file normalize [file join [file dirname [info script]] settings.tcl]]]
+if {[info exists ::env(GRADE_SETTINGS)] && [string trim $::env(GRADE_SETTINGS)] ne ""} {
+    set grade_settings {}
+    foreach path $::env(GRADE_SETTINGS) {
+        if {![file exists $path]} {
+            error "stage.tcl: settings file $path in GRADE_SETTINGS does not exist"
+        }
+        lappend grade_settings [file normalize $path]
+    }
+}
 
 rename source released_source
 proc source {args} {
     set result [uplevel 1 [list released_source {*}$args]]
     set path [file normalize [lindex $args end]]
-    if {[file tail $path] eq "settings.tcl" && $path ne $::grade_settings} {
-        uplevel #0 [list released_source $::grade_settings]
+    if {[file tail $path] eq "settings.tcl" && $path ni $::grade_settings} {
+        foreach settings $::grade_settings {
+            uplevel #0 [list released_source $settings]
+        }
     } elseif {[file tail $path] eq "common.tcl"} {
         grade_stage_inputs
     }
