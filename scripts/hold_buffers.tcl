@@ -35,6 +35,16 @@ set area_um2 [dict get $classes area_um2]
 set total [dict get $classes total]
 set ends [dict get $classes ends]
 
+# HOLD_CLASSES_OUT names a list of every hold cell and its class, for the
+# layout picture
+if {[info exists ::env(HOLD_CLASSES_OUT)] && $::env(HOLD_CLASSES_OUT) ne ""} {
+    set handle [open $::env(HOLD_CLASSES_OUT) w]
+    dict for {name class} [dict get $classes cells] {
+        puts $handle "$name $class"
+    }
+    close $handle
+}
+
 set cells 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]

@@ -4,8 +4,9 @@
 
 # Sourced by the hold buffer count and by the hold cause report, after the
 # database is read. hold_classes returns a dict: count and area_um2 by
-# class, total, and ends, the far ends of the chains, each with its class
-# and the number of hold cells in the chains to it.
+# class, total, ends, the far ends of the chains, each with its class and
+# the number of hold cells in the chains to it, and cells, the class of
+# each hold cell.
 
 # Cells that hold repair inserts carry this prefix
 set hold_prefix             hold
@@ -93,6 +94,7 @@ proc hold_classes {block} {
     set total 0
     # Far ends of the chains, each with its class and the hold cells before it
     set ends [dict create]
+    set cell_classes [dict create]
     foreach inst [$block getInsts] {
         if {![is_hold $inst]} {
             continue
@@ -126,6 +128,7 @@ proc hold_classes {block} {
             set class port
         }
         incr count($class)
+        dict set cell_classes [$inst getName] $class
         foreach end [lsort -unique $inst_ends] {
             if {[dict exists $ends $end]} {
                 dict set ends $end cells [expr {[dict get $ends $end cells] + 1}]
@@ -145,5 +148,5 @@ proc hold_classes {block} {
         dict set area_um2 $class [expr {[dict get $area_um2 $class] + \
             [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     }
-    return [dict create count [array get count] area_um2 $area_um2 total $total ends $ends]
+    return [dict create count [array get count] area_um2 $area_um2 total $total ends $ends cells $cell_classes]
 }

@@ -50,6 +50,10 @@ CATEGORIES = [
     ("reg_port",   "register port",               0xe377c2, r"^u_reg_port\."),
     ("resets",     "reset synchronizers (boxed)", 0x000000, r"^u_(core|reg|link)_rst\."),
     ("clock",      "clock tree buffers",          0x303030, r"^(clkbuf_|clkload|sram_clock_buffer_)"),
+    ("hold_scan",  "hold cells, scan shift",      0x00c8ff, r"(?!)"),
+    ("hold_sram",  "hold cells, SRAM inputs",     0xff00c8, r"(?!)"),
+    ("hold_func",  "hold cells, functional",      0xff6400, r"(?!)"),
+    ("hold_port",  "hold cells, ports",           0x00ff00, r"(?!)"),
     ("hold",       "hold buffers",                0xb4b4b4, r"^hold\d"),
     ("repair",     "repair, port, scan buffers",  0x7a7a7a,
      r"^(rebuffer|remap|input|output|load_slew|split|wire|max_length|scan_enable_buffer|scan_lockup)"),
@@ -275,7 +279,25 @@ def strap_label(layer, wires, dbu):
 # Picture
 # =============================================================================
 
-def classify(design, sizes, blocks, used=frozenset()):
+HOLD_CLASS_KEYS = {"scan_shift": "hold_scan", "sram_input": "hold_sram", "functional": "hold_func",
+                   "port": "hold_port"}
+
+
+# Hold cells by class, "name class" a line, as the hold cell count writes them
+def read_hold_classes(path):
+    classes = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2 or words[1] not in HOLD_CLASS_KEYS:
+                fail(f"{path}: unreadable line {line.strip()!r}")
+            classes[words[0]] = HOLD_CLASS_KEYS[words[1]]
+    if not classes:
+        fail(f"{path} lists no hold cell")
+    return classes
+
+
+def classify(design, sizes, blocks, used=frozenset(), hold_classes=None):
     patterns = [(key, re.compile(pattern)) for key, _, _, pattern in CATEGORIES]
     boxes = {key: [] for key, _, _, _ in CATEGORIES}
     boxes["fill"] = []
@@ -306,6 +328,11 @@ def classify(design, sizes, blocks, used=frozenset()):
             boxes["fill"].append(box)
         else:
             key = next(key for key, pattern in patterns if pattern.search(name))
+            if hold_classes is not None and key == "hold":
+                plain = ESCAPE.sub(r"\1", name)
+                if plain not in hold_classes:
+                    fail(f"hold cell {plain} has no class in the class list")
+                key = hold_classes[plain]
             boxes[key].append(box)
             if key == "spare":
                 cluster = ESCAPE.sub(r"\1", name).split("_")[1]
@@ -558,6 +585,7 @@ def main():
     parser.add_argument("--used", help="fix plan whose pin edits name the spares it uses")
     parser.add_argument("--slvt", action="store_true", help="mark the SLVT cells over the unit colours")
     parser.add_argument("--grid", help="layers whose power and ground straps are drawn, such as M5,M6,M7")
+    parser.add_argument("--hold-classes", help="hold cells and their classes, one 'name class' a line")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -581,7 +609,16 @@ def main():
         used = set(re.findall(r"^\s*\{\{(spare_[^}\s]+)\}", open(arguments.used).read(), re.M))
         if not used:
             fail(f"{arguments.used} names no spare")
-    boxes, srams = classify(design, sizes, blocks, used)
+    hold_classes = None
+    if arguments.hold_classes:
+        if not os.path.isfile(arguments.hold_classes):
+            fail(f"cannot read {arguments.hold_classes}")
+        hold_classes = read_hold_classes(arguments.hold_classes)
+    boxes, srams = classify(design, sizes, blocks, used, hold_classes)
+    if hold_classes is not None:
+        coloured = sum(len(boxes[key]) for key in HOLD_CLASS_KEYS.values())
+        if coloured != len(hold_classes):
+            fail(f"{len(hold_classes)} hold cells in {arguments.hold_classes}, {coloured} of them in the layout")
     if used and len(boxes["spare_used"]) != len(used):
         fail(f"{len(used)} spares in {arguments.used}, {len(boxes['spare_used'])} of them in the layout")
     if not srams:

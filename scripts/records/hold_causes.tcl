@@ -141,16 +141,22 @@ dict for {end data} $ends {
     if {[llength $object] != 1} {
         error "hold_causes: no timing object for $kind $name"
     }
+    # a chain that ends at a gate input is timed through it to its worst end
+    set corner_args [expr {[llength $corners] > 1 ? {-corner fast} : {}}]
     set path_ends [find_timing_paths -to $object -path_delay min -group_path_count 1 -endpoint_path_count 1 \
-        {*}[expr {[llength $corners] > 1 ? {-corner fast} : {}}]]
+        {*}$corner_args]
+    if {[llength $path_ends] == 0 && $kind eq "pin"} {
+        set path_ends [find_timing_paths -through $object -path_delay min -group_path_count 1 \
+            -endpoint_path_count 1 {*}$corner_args]
+    }
     if {[llength $path_ends] == 0} {
-        lappend untimed $name
+        lappend untimed [list [dict get $data class] $name]
         continue
     }
     set path_end [lindex $path_ends 0]
     set slack [sta::time_sta_ui [$path_end slack]]
     if {![string is double -strict $slack] || abs($slack) > 1e9} {
-        lappend untimed $name
+        lappend untimed [list [dict get $data class] $name]
         continue
     }
     set points [$path_end points]
@@ -194,10 +200,12 @@ dict for {end data} $ends {
     # uncertainty less the common path credit (negative where the credit is
     # the larger)
     set uncertainty [expr {$required - $capture - $margin}]
+    # the capture side is the path's own end, past the gate for a chain
+    # that ends at a gate input
     set end_unit port
     set capture_gate port
-    if {$kind eq "pin"} {
-        set end_inst [$block findInst [file dirname $name]]
+    set end_inst [$block findInst [get_full_name [get_cells -quiet -of_objects [$path_end pin]]]]
+    if {$end_inst ne "NULL"} {
         set end_unit [unit_of [$end_inst getName]]
         set clock_pin [clock_iterm $end_inst]
         set capture_gate [expr {$clock_pin eq "" ? "none" : [gate_of $clock_pin]}]
@@ -210,6 +218,13 @@ dict for {end data} $ends {
 }
 close $out
 puts "hold causes of $stage: $timed ends timed, [llength $untimed] untimed"
+set untimed_classes [dict create]
+foreach item $untimed {
+    dict lappend untimed_classes [lindex $item 0] [lindex $item 1]
+}
+dict for {class names} $untimed_classes {
+    puts [format "  untimed %-12s %5d, such as %s" $class [llength $names] [lindex [lsort $names] 0]]
+}
 if {$timed == 0 && [dict size $ends] > 0} {
     puts "FAIL  hold causes: no end behind hold cells could be timed"
     exit 1
