@@ -207,7 +207,8 @@ $(PNR_DIR)/8_spares.odb: $(call stamp,g15/flow/spares.tcl) $(FLOW_COMMON) \
 
 $(PNR_DIR)/9_global_route.odb: $(call stamp,$(PNR_DIR)/8_spares.odb)
 
-# The spare plan follows the grade's own clock tree placement. It must keep
+# The spare plan follows the grade's own clock tree placement; SPARE_REFIT,
+# where a layout on the grade sets it, moves its clusters further. It must keep
 # the cluster counts of the specification's section 15, and its reach bounds
 # may be no wider than the specification's, because the floorplan check
 # takes the bounds from the plan.
@@ -239,6 +240,7 @@ $(SPARE_PLAN): $(call stamp,eco/eco2/spare_plan.py) $(call stamp,g15/flow/spare_
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "spare plan (grade)"
 	@$(PYTHON) g15/flow/spare_fit.py --def $(PNR_DIR)/8_taps.def --output $@ > $(PNR_DIR)/logs/spare_plan.log
+	$(if $(SPARE_REFIT),@$(PYTHON) $(SPARE_REFIT) --def $(PNR_DIR)/8_taps.def --plan $@ >> $(PNR_DIR)/logs/spare_plan.log)
 	@sed 's/^/  /' $(PNR_DIR)/logs/spare_plan.log
 	@$(call check_spare_plan,$@)
 

@@ -33,6 +33,7 @@ proc source {args} {
         }
     } elseif {[file tail $path] eq "common.tcl"} {
         grade_stage_inputs
+        grade_tree_script
     }
     return $result
 }
@@ -54,6 +55,27 @@ proc grade_stage_inputs {} {
             set name [dict get $map $name]
         }
         released_read_stage $name $corners
+    }
+}
+
+# tree_stage_scripts, where a settings file sets it, lists scripts that the
+# tree stage runs in turn once its SRAM taps are in and before its repair,
+# when the stage reads the constraints again for the built tree. The
+# grade's settings leave it unset.
+proc grade_tree_script {} {
+    if {[file tail $::env(GRADE_STAGE)] ne "cts.tcl" || ![info exists ::tree_stage_scripts]} {
+        return
+    }
+    rename ::read_timing_constraints ::released_read_timing_constraints
+    proc ::read_timing_constraints {} {
+        if {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::tree_stage_scripts_run]} {
+            set ::tree_stage_scripts_run 1
+            foreach script $::tree_stage_scripts {
+                puts "grade: tree stage runs $script"
+                uplevel #0 [list released_source $script]
+            }
+        }
+        released_read_timing_constraints
     }
 }
 
@@ -103,6 +125,21 @@ if {[info exists ::env(GRADE_STAGE)] && [file tail $::env(GRADE_STAGE)] eq "eco.
         set result [uplevel 1 [list released_repair_timing {*}$args]]
         if {"-hold" in $args} {
             repair_design
+        }
+        return $result
+    }
+
+    # reg_clk_reference_script, where a settings file sets it, names a
+    # script that the stage runs once its wires are first extracted, to set
+    # the hold uncertainty inside reg_clk from the tree. The grade's
+    # settings leave it unset.
+    rename extract_parasitics released_extract_parasitics
+    proc extract_parasitics {args} {
+        set result [uplevel 1 [list released_extract_parasitics {*}$args]]
+        if {[info exists ::reg_clk_reference_script] && ![info exists ::reg_clk_reference_run]} {
+            set ::reg_clk_reference_run 1
+            puts "grade: final stage runs $::reg_clk_reference_script"
+            uplevel #0 [list released_source $::reg_clk_reference_script]
         }
         return $result
     }
