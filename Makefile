@@ -542,14 +542,16 @@ route-check-selftest:
 early: $(PNR_DIR)/7_placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_placed.def --out $(BUILD)/signoff/early
 
-# The test command: lock, design and bench of every release and of the
-# grade, and the grade's flow. The released layouts rebuild in sign-off.
+# The test command: lock, design and bench of every configuration, and
+# revision B's flow with its checks. The released layouts and the grade's
+# rebuild in sign-off.
 ci: model-check unit-tests xcheck eco1-sources eco3-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff/function
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO2_DIR)/signoff/function
 	signoff run $(ECO3_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ECO3_DIR)/signoff/function
-	$(MAKE) g15-ci
+	$(MAKE) g15-function
+	$(MAKE) g15b-ci
 
 # The released layouts from 1.0 to 1.3 with their router, floorplan,
 # equivalence and scan shift checks
@@ -584,6 +586,7 @@ signoff: ci
 	$(MAKE) eco3-signoff
 	$(MAKE) scan-capture-all-releases
 	$(MAKE) g15-signoff
+	$(MAKE) g15b-signoff
 
 # =============================================================================
 # Housekeeping

@@ -86,7 +86,8 @@ $(1)-figures:
 
 .PHONY: $(1) $(1)-layout $(1)-final $(1)-checks $(1)-equiv $(1)-scan-shift $(1)-route-check $(1)-early \
         $(1)-clock-report $(1)-sram-clock-offset $(1)-hold-buffers $(1)-hold-setup $(1)-hold-causes $(1)-targets \
-        $(1)-power-reports $(1)-handoff $(1)-lef-pins $(1)-scan-capture $(1)-race-test $(1)-ci $(1)-signoff
+        $(1)-power-reports $(1)-handoff $(1)-lef-pins $(1)-scan-capture $(1)-race-test $(1)-function $(1)-ci \
+        $(1)-signoff
 
 # The routed layout and its GDS; $(1)-final adds the routed floorplan and
 # clock checks
@@ -150,12 +151,15 @@ $(1)-scan-capture: $(1)-layout
 $(1)-race-test: $(1)-layout
 	+$$($(2)_MAKE) race-test RACE_LABEL=$(1) RACE_PLUSARGS=+core_period_ns=0.6666
 
-# Lock, design and bench, the flow through routing and the final stage with
-# the router and floorplan checks, the early sign-off of the placed database
-# and the equivalence of the last netlist
-$(1)-ci: g15-sources
+# Lock, design and bench; then the flow through routing and the final stage
+# with the router and floorplan checks, the early sign-off of the placed
+# database and the equivalence of the last netlist, and the checks that a
+# layout adds ($(2)_CI_CHECKS)
+$(1)-function: g15-sources
 	signoff run $$($(2)_CONFIG) --only lock,design,bench -j $$(SIGNOFF_JOBS) --out $$($(2)_DIR)/signoff/function
-	$$(MAKE) $(1)-route-check $(1)-early $(1)-equiv
+
+$(1)-ci: $(1)-function
+	$$(MAKE) $(1)-route-check $(1)-early $(1)-equiv $$($(2)_CI_CHECKS)
 
 # Sign-off's frozen table starts from the 1.3 layout, so it is built first
 $(1)-signoff: eco3 $(1)-ci $(1)-final $(1)-check-spares-selftest $(1)-scan-shift $(1)-clock-report \

@@ -27,7 +27,8 @@ G15B_SPARES := CHECK_SPARES=$(G15B_PNR)/spare_plan.tcl
 # Hold cells by class within the bounds of the specification, section 18.2
 G15B_HOLD_BOUNDS := scan_shift 900 sram_input 700 functional 2880 port 20 total 4500
 G15B_HOLD        := HOLD_CLASS_BOUNDS="$(G15B_HOLD_BOUNDS)"
-G15B_SIGNOFF_CHECKS := g15b-hold-bounds-selftest
+G15B_SIGNOFF_CHECKS := g15b-hold-bounds-selftest g15b-outline g15b-outline-selftest g15b-outline-reference-check
+G15B_CI_CHECKS      := g15b-outline g15b-outline-selftest
 
 $(eval $(call grade_targets,g15b,G15B))
 
@@ -69,19 +70,30 @@ endif
 # =============================================================================
 
 # The placed and the final DEF of revision B hold the die, rows, pins and
-# keep-out of 1.3's final DEF; the self-test moves one row
-.PHONY: g15b-outline g15b-outline-selftest
+# keep-out of 1.3, as g15b/outline_1.3.json gives them; the self-test moves
+# one row. The reference is 1.3's final DEF, which CI does not build, so
+# the reference file is written from it once (g15b-outline-reference) and
+# sign-off's make compares the two again.
+G15B_OUTLINE := g15b/outline_1.3.json
+
+.PHONY: g15b-outline g15b-outline-selftest g15b-outline-reference g15b-outline-reference-check
 
 g15b-outline: g15b-place
-	$(PYTHON) scripts/targets/compare_floorplan.py $(ECO3_DIR)/pnr/final.def $(G15B_PNR)/7_placed.def
+	$(PYTHON) scripts/targets/compare_floorplan.py $(G15B_OUTLINE) $(G15B_PNR)/7_placed.def
 	@if test -f $(G15B_PNR)/final.def; then \
-	  $(PYTHON) scripts/targets/compare_floorplan.py $(ECO3_DIR)/pnr/final.def $(G15B_PNR)/final.def; fi
+	  $(PYTHON) scripts/targets/compare_floorplan.py $(G15B_OUTLINE) $(G15B_PNR)/final.def; fi
 
 g15b-outline-selftest: g15b-place
 	@sed '0,/^ROW \(\S\+\) \(\S\+\) \([0-9]\+\) /s//ROW \1 \2 1134 /' $(G15B_PNR)/7_placed.def > $(G15B_PNR)/moved_row.def
-	@if $(PYTHON) scripts/targets/compare_floorplan.py $(ECO3_DIR)/pnr/final.def $(G15B_PNR)/moved_row.def \
+	@if $(PYTHON) scripts/targets/compare_floorplan.py $(G15B_OUTLINE) $(G15B_PNR)/moved_row.def \
 	    > $(G15B_PNR)/moved_row.log; then echo "g15b-outline-selftest: passed a moved row"; exit 1; fi
 	@echo "g15b-outline-selftest: failed as it must on a moved row: $$(head -n 1 $(G15B_PNR)/moved_row.log)"
+
+g15b-outline-reference: eco3
+	$(PYTHON) scripts/targets/compare_floorplan.py $(ECO3_PNR)/final.def --write $(G15B_OUTLINE)
+
+g15b-outline-reference-check: eco3
+	$(PYTHON) scripts/targets/compare_floorplan.py $(G15B_OUTLINE) $(ECO3_PNR)/final.def
 
 # =============================================================================
 # Layout picture

@@ -18,7 +18,7 @@ set growth_routed           0.170
 # Inferred gates that drive up to this many registers take a cell that
 # drives them without a buffer behind it (specification, section 18.6)
 set gate_inferred_cell      ICGx1_ASAP7_75t_L
-set gate_driving_cell       ICGx4_ASAP7_75t_L
+set gate_driving_cell       ICGx3_ASAP7_75t_L
 set gate_driving_loads      16
 
 # =============================================================================
@@ -35,13 +35,16 @@ set sram_feed_distance      100.0
 set sram_clock_offset       30.0
 set sram_offset_floor       -50.0
 
-# Once the taps are in, the SRAM feeds are split off the tree nets, and the
-# line_in gate takes the buffer that brings its registers nearest the bank
-# registers that they write (specification, section 18.6)
+# Once the taps are in, the SRAM feeds are split off the tree nets, every
+# gate of the RTL in turn takes the clock nearest the mean arrival of all
+# registers, and the line_in gate the one nearest the bank registers that
+# it writes (specification, section 18.6)
 set tree_stage_scripts      {g15b/flow/sram_feeds.tcl g15b/flow/gate_delays.tcl}
-set gate_clock_delays       {u_line_in_gate.u_cell}
+set gate_clock_delays       {{g_set*.u_gate.u_cell all} {g_lane*_gate.u_cell all} {u_addr_gen_gate.u_cell all}
+                             {u_line_out_gate.u_cell all} {u_line_in_gate.u_cell bank}}
 set gate_delay_cells        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set gate_delay_reach        40.0
+set gate_delay_reach        60.0
+set gate_delay_tolerance    5.0
 
 # =============================================================================
 # Stage inputs

@@ -50,10 +50,10 @@ CATEGORIES = [
     ("reg_port",   "register port",               0xe377c2, r"^u_reg_port\."),
     ("resets",     "reset synchronizers (boxed)", 0x000000, r"^u_(core|reg|link)_rst\."),
     ("clock",      "clock tree buffers",          0x303030, r"^(clkbuf_|clkload|sram_clock_buffer_)"),
-    ("hold_scan",  "hold cells, scan shift",      0x00c8ff, r"(?!)"),
-    ("hold_sram",  "hold cells, SRAM inputs",     0xff00c8, r"(?!)"),
-    ("hold_func",  "hold cells, functional",      0xff6400, r"(?!)"),
-    ("hold_port",  "hold cells, ports",           0x00ff00, r"(?!)"),
+    ("hold_scan",  "hold cells, scan shift",      0x00ffff, r"(?!)"),
+    ("hold_sram",  "hold cells, SRAM inputs",     0x9900ff, r"(?!)"),
+    ("hold_func",  "hold cells, functional",      0x39ff14, r"(?!)"),
+    ("hold_port",  "hold cells, ports",           0x000000, r"(?!)"),
     ("hold",       "hold buffers",                0xb4b4b4, r"^hold\d"),
     ("repair",     "repair, port, scan buffers",  0x7a7a7a,
      r"^(rebuffer|remap|input|output|load_slew|split|wire|max_length|scan_enable_buffer|scan_lockup)"),
@@ -511,8 +511,11 @@ def render(design, boxes, srams, run, width, output, slvt=False, straps=None):
         title = f"{design['name']}, run {run}: cells by unit, spare clusters boxed"
     if boxes["spare_used"]:
         title = f"{design['name']}, run {run}: cells by unit, spares boxed, fix framed"
-    if slvt or straps:
+    hold_classed = any(boxes[key] for key in HOLD_CLASS_KEYS.values())
+    if slvt or straps or hold_classed:
         title = f"{design['name']}, run {run}: cells by unit"
+        if hold_classed:
+            title += ", hold cells by class"
         if slvt:
             title += ", SLVT marked"
         if straps:
