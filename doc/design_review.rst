@@ -741,3 +741,152 @@ beyond the runs of ``make g15-scan-shift``, ``make g15-scan-capture`` and
 ``make g15-targets``. The power ratios at 666.6 ps were not estimated,
 because the plan gives no split of standard-cell power by workload, so they
 rest on ``make g15-targets`` (G3).
+
+6. Revision B of the grade
+==========================
+
+Revision B lays the grade out anew in the outline, pins and keep-out of
+1.3 and bounds its hold cells by class (specification, section 18). It
+changes the clock and hold plans, so its plan was reviewed before its
+final layout against the requirements and the first draft of section 18
+alone. The review recomputed the draft's arithmetic (the area band, Table
+31, the bounds of Table 30, the slack decomposition) and worked each
+target of revision B through the plan. The scripts, netlists and layouts
+were not seen. Table 6 gives the findings, the make target or sign-off
+check that shows each met, and its state after run r67. Section 18 of the
+specification is the plan as revised for them.
+
+.. list-table:: Table 6. Review findings on revision B
+   :header-rows: 1
+   :widths: 5 8 32 30 19 6
+
+   * - Id
+     - Severity
+     - Failing case
+     - Required of the plan
+     - Covered by
+     - State
+   * - B1
+     - serious
+     - The draft's trial already has 2,683 functional hold cells at
+       global routing against a bound of 2,415, and the grade added 7%
+       after global routing. The bound rests on faster cells at the
+       shorter period, which Table 29 contradicts (the bare delay grew),
+       and neither change of the draft acts on the named causes, the
+       drift between gated branches and repair before the tap stage.
+     - Act on the named causes, derive each bound from what its cause
+       leaves, and show every class within its bound.
+     - ``make g15b-hold-buffers`` on the final layout, ``make
+       g15b-hold-causes``
+     - closed: gates sized, feeds split and the gated branches aligned
+       (section 18.6); 3,324 cells, each class within its bound (r67)
+   * - B2
+     - serious
+     - The trial's 63.45% with the grade's spares is 63.61%, over the
+       band, and the area budget leaves out the larger tree of 40 ps
+       leaves (about 180 um2).
+     - A complete budget by kind against Table 31, tree and spares
+       included, with the means of each saving.
+     - Floorplan check (routed utilization), Table 31
+     - closed: 63.33% by the floorplan check with the spares and the
+       final stage's cells, the tree 159.2 um2 against 206.7 um2 in the
+       grade (r67); the middle of the band was not reached
+   * - B3
+     - serious
+     - Setup misses by 10.5 ps on the paths from ``out_ready`` to the
+       clock gate enables of ``line_out``, and a deeper tree below each
+       gate takes time from exactly those paths.
+     - A layout fix that keeps the RTL, shown not to add hold cells.
+     - Sign-off ``slack`` at SS on extracted wires
+     - closed in the layout: sized gates drive their registers with no
+       level below them, and the layout has +6.6 ps at SS (r67);
+       sign-off's figure is in the run record
+   * - B4
+     - serious
+     - A floor of 40 ps behind the registers when hold is repaired costs
+       cells on every input of such an SRAM, and a later stage can move
+       an offset by 16 ps past the routed floor of -40 ps.
+     - Clock the SRAMs ahead before hold repair, hold the routed offsets
+       within -40 to 173 ps at FF and 454 ps at SS, and derive the SRAM
+       bound from ends and cells per end.
+     - ``make g15b-sram-clock-offset``, ``make g15b-hold-buffers``
+     - closed: SRAMs aim 30 ps ahead, routed offsets -25.6 to 50.5 ps at
+       FF and at most 121.9 ps at SS; 482 cells against 700 (r67)
+   * - B5
+     - moderate
+     - The tree condition names no measure, and the SS skew quoted cannot
+       hold the 38 ps spread of gate means at FF. Table 29's medians do
+       not fit the slack formula, and the text's 12 ps of margin is wrong.
+     - Name the measure, and decompose the slack end by end.
+     - ``make g15b-hold-causes``
+     - closed in the text: medians are stated as medians of each column
+       and the threshold is taken from the median end (section 18.1); no
+       limit on the spread of gate means is checked
+   * - B6
+     - moderate
+     - A reference gap counted in one direction leaves input port hold
+       uncovered, and a pick on unextracted wires can differ from
+       sign-off's by more than the derived figure.
+     - Cover both directions and pick on extracted wires, never below
+       what the grade carried without a measured reason.
+     - Sign-off ``slack`` (hold at FF) with the port budgets
+     - closed: the gap is taken in both directions after the
+       constraints are read again on extracted wires (0.3 ps, so 1 ps,
+       r67)
+   * - B7
+     - moderate
+     - The 100 um feed distance applies to all twenty SRAMs though one
+       needs it, and a long feed adds delay and slew at the pin.
+     - Show all twenty offsets and the slew at their pins.
+     - ``make g15b-sram-clock-offset``, sign-off ``electrical``
+     - closed: every routed offset and slew is measured at FF and SS
+       (r67)
+   * - B8
+     - moderate
+     - Power has no estimate, and a larger tree adds clock power to idle
+       and full load alike.
+     - Estimate power by workload at TT against the limits and 1.4's
+       33.3 mW of cell power.
+     - ``make g15b-targets``, ``make g15b-power-reports``
+     - closed: 33.0 mW of cells at full load, idle 3.03% and half rate
+       50.97% at TT (r67)
+   * - B9
+     - moderate
+     - The plan does not say which grid revision B uses.
+     - Name the grid and estimate the drop per rail.
+     - Sign-off ``ir``
+     - closed in the text: the grade's grid (section 17.5); sign-off's
+       drop is in the run record
+   * - B10
+     - moderate
+     - No check of the port registers against 33.3 ps of the mean at SS,
+       and a delayed gate can move port groups.
+     - Report the port registers' deviation at SS and FF.
+     - ``make g15b-clock-report``, sign-off ``clocks``
+     - closed: every port register within 30.8 ps of the mean at SS
+       (r67)
+   * - B11
+     - moderate
+     - The class check's tests do not show that cells fall in the right
+       class.
+     - State how a cell is classed, and fail a database over one class
+       alone.
+     - ``make g15b-hold-buffers``, ``make hold-bounds-selftest``
+     - open in part: section 18.1 states the rule; the tests fail on a
+       total and on every class, not on one class alone
+   * - B12
+     - minor
+     - The bounds add to 4,495, so the total never binds, and the port
+       bound of 30 has no reason.
+     - Make the arithmetic consistent.
+     - ``make g15b-hold-buffers``
+     - closed: the classes add to 4,500 and ports are 1.0's 16 and a
+       quarter
+   * - B13
+     - minor
+     - The outline rests on a growth value that lands on 612 rows, so a
+       resynthesis can move every pin, caught only at the abstract.
+     - Hold the die, rows and keep-out to 1.3's directly.
+     - ``make g15b-outline``, sign-off ``frozen``
+     - closed: placed and final DEF against 1.3's die, rows, pins and
+       blockages, with a self-test (r67)

@@ -459,3 +459,96 @@ scan patterns must be built for it. The six flops that sample the done bus
 are ordinary registers here. The grade carries 455 spare cells and 162 tie
 cells in 49 clusters as 1.2 does, on its own placement. Every other item of
 sections 5 to 9 holds for the grade as it stands.
+
+14. Revision B of the grade
+===========================
+
+Revision B is the grade of section 13 laid out anew in the outline of 1.3
+(the specification, section 18). It has the function and ID of release 1.3
+and the grade's clocks and budgets, and the chip takes it in the slot of
+1.3 unchanged: the die, the core, the pins with their shapes, layers and
+order, the supply pins and the keep-out are those of 1.3. The chip takes
+revision B from the views that ``make g15b-handoff`` builds into
+build/g15b/handoff, and the LEF and both Liberty views are committed in
+views/g15b. The figures of this section come from run r67 (runs/r67.rst)
+and rest on the SRAM's typical-only view wherever an SRAM is involved.
+
+14.1 Outline and pins
+---------------------
+
+``make g15b-lef-pins`` reads revision B's abstract against 1.3's and
+finds the same size, 267.84 x 167.40 um, and the same 513 pins, every
+shape equal. ``make g15b-outline`` finds the die, the 379 rows, the pins
+and the eight blockages of 1.3's final DEF in revision B's placed and
+final DEF, so the keep-out stands at (93.744, 83.700) um as in 1.3, and
+the chip's monitor keeps its place. A chip floorplan made for 1.3 takes
+revision B with no change.
+
+14.2 Clock and timing
+---------------------
+
+The constraints are the grade's (section 13.2). Table 12 gives the worst
+port arcs of revision B's Liberty views from the readback check of r67.
+Every arc lies within its tolerance of flat timing except the setup arc of
+``out_ready``, which the views give 0.59 ps (SS) and 0.24 ps (FF) more
+pessimistic than flat timing, against a tolerance of 0.10 ps. That arc
+ends at the clock gate enables of ``line_out``, and the cause of the gap
+was not found.
+
+.. table:: Table 12. Worst port arcs of revision B's Liberty views, r67 (ps)
+
+   ==========  ======  =======  =======  ============  ============  =========
+   Group       Corner  Setup    Hold     Clock to      Clock to      Largest
+                                         out min       out max       deviation
+   ==========  ======  =======  =======  ============  ============  =========
+   ``in_*``    SS      -48.0    269.5    518.6         611.5         2.17
+   ``in_*``    FF      -50.6    168.5    306.8         353.5         1.29
+   ``out_*``   SS      -137.9   264.6    414.3         556.8         1.13
+   ``out_*``   FF      -82.3    175.1    246.4         327.1         0.80
+   ``reg_*``   SS      69.0     108.4    238.7         410.5         0.64
+   ``reg_*``   FF      17.6     70.3     137.0         227.2         0.51
+   scan        SS      -23.7    251.5    424.1         636.7         0.87
+   scan        FF      -24.4    166.9    253.2         351.6         0.58
+   ==========  ======  =======  =======  ============  ============  =========
+
+At the registers ``clk`` arrives 366.3 ps after its pin on average at SS
+and 216.8 ps at FF, with every port register within 30.8 ps of that mean
+at SS (``make g15b-clock-report``). That is 42.3 ps later than the grade's
+324.0 ps at SS and 20.1 ps later than 1.3's 346.2 ps, so a chip tree
+balanced to 1.3's insertion sees revision B's port registers 20.1 ps later
+at SS, which the Liberty arcs above already hold. ``reg_clk`` arrives
+166.4 ps after its pin at SS.
+
+14.3 Power and grid
+-------------------
+
+The grid is the grade's (section 13.3). Table 13 gives power by workload
+at 1.5 GHz beside the grade's, by ``make g15b-power-reports``, on the
+final netlist with extracted parasitics and the bench's activity. SRAM
+power rests on the typical-only view and is an estimate in every row.
+
+.. table:: Table 13. Power by workload, revision B (r67) against the grade (r57), mW
+
+   ==========  ======  ==========  ==========  ==========  ==========
+   Workload    Corner  Rev. B      of it       Grade       of it
+                                   cells                   cells
+   ==========  ======  ==========  ==========  ==========  ==========
+   full load   TT      116.4       33.0        116.6       33.3
+   half rate   TT      59.5        16.8        59.6        16.9
+   idle        TT      3.6         1.0         3.5         0.97
+   full load   SS      110.9       27.6        111.1       --
+   full load   FF      126.3       42.9        126.7       --
+   ==========  ======  ==========  ==========  ==========  ==========
+
+The standard cells take 33.0 mW at full load, 16.8 mW at half rate
+(50.97%) and 1.0 mW idle (3.03%).
+
+14.4 Scan, spares and other items
+---------------------------------
+
+The 16 chains hold 979 and 980 flops as in the grade, stitched on
+revision B's own placement, so the chip's scan patterns must be built from
+revision B's chain file (build/g15b/pnr/scan_chains.txt). Revision B
+carries the spares of 1.2 in 49 clusters on its own placement, with a
+control reach of 20.27 um and a reach of 24.59 um from every flop. Every
+other item of sections 5 to 9 and 13.4 holds for revision B as it stands.

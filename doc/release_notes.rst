@@ -715,6 +715,53 @@ Table 15 gives the surviving mutants and why none is seen.
 10. Revision B of the 1.5 GHz grade (release 1.5)
 =================================================
 
-Revision B is in development. It lays the 1.5 GHz grade out anew in the
-die, core, rows, pins and keep-out of 1.3, so that the chip can take it in
-the slot of 1.3 unchanged. Its figures are not yet measured.
+Revision B lays the 1.5 GHz grade out anew in the die, core, rows, pins
+and keep-out of 1.3, so that the chip takes it in the slot of 1.3
+unchanged (the specification, section 18, and the integration datasheet,
+section 14). Its RTL, function, ID and constraints are the grade's. It is
+laid out (run r67, commit ef4166b) and its own checks pass but one; it is
+not yet released.
+
+10.1 What changed
+-----------------
+
+The hold cells of the grade were read at their causes (run r66): the
+functional ends lie between registers of different clock gates whose
+branches the grade's tree spread apart, and the SRAM-input cells went in
+while the SRAMs stood far behind their registers. Revision B sizes the
+inferred clock gates to drive their registers, splits the SRAM clock
+feeds off the tree nets they tap, aligns each gated branch of the RTL to
+the mean arrival, aims the SRAMs 30 ps ahead of their registers, fits the
+spares further and derives the ``reg_clk`` hold uncertainty of the final
+stage from its own tree. Its settings and stages stand in g15b/, and the
+grade's wrapper runs them.
+
+10.2 Figures
+------------
+
+Table 16 gives the main figures of run r67 beside the grade's.
+
+.. table:: Table 16. Revision B (r67) against the grade (r57, r58)
+
+   ===============================  ==================  ==================
+   Figure                           Rev. B (r67)        grade
+   ===============================  ==================  ==================
+   die                              44,836 um2 (1.3's)  45,271 um2
+   routed utilization               63.33%              63.25%
+   hold cells                       3,324               6,785
+   of them scan, SRAM, functional   752, 482, 2,090     958, 1,830, 3,977
+   port registers from mean, SS     30.8 ps             29.0 ps
+   SRAM clock offset at FF          -25.6 to 50.5 ps    -28.4 to 25.8 ps
+   cell power at full load, TT      33.0 mW             33.3 mW
+   idle, half rate (cells, TT)      3.03%, 50.97%       2.92%, 50.93%
+   SLVT share                       1.46%               0.98%
+   ===============================  ==================  ==================
+
+10.3 Open
+---------
+
+The Liberty readback of revision B fails on one arc: the views give the
+setup of ``out_ready`` 0.59 ps (SS) and 0.24 ps (FF) more pessimistic
+than flat timing, against a tolerance of 0.10 ps, and the cause was not
+found. The release run from a clean checkout and ``make signoff`` over
+all six configurations have not been run.

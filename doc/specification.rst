@@ -1753,6 +1753,302 @@ reference register, which the layout's timing reached 10 ps later at FF
 classes, and no bound by class was set; none of them stands on an end
 that misses setup at SS (section 17.6).
 
+18. Revision B of the grade
+===========================
+
+Revision B is the grade of section 17 laid out anew in exactly the die,
+core, rows, pins and keep-out of 1.3 (267.84 x 167.40 um, 612 rows), so
+that the chip takes it in the slot of 1.3 unchanged. Its function, ID and
+RTL are those of 1.3, its constraints are the grade's, with ``clk`` at
+666.6 ps, and every other target of the grade holds. Release 1.4 stays as
+it is. The grade left the outline of 1.3 because its routed cells filled it
+to 63.92% (Table 24a), and hold cells made much of that growth: 6,785 in
+the grade's final layout against 3,587 in 1.0. A hold check compares a
+launch and a capture at one clock edge, so the period does not enter it,
+and the growth has its causes in the layout.
+
+18.1 Causes of the hold cells
+-----------------------------
+
+Every far end of a hold cell chain was timed for hold at FF, one corner
+loaded, on the extracted final layouts (``make hold-causes-grade``, run
+r66). A chain that ends at a gate input is timed through it to its
+register. For the worst hold path to each end the report gives the clock
+arrival at the launch and capture registers, the clock gate above each,
+the hold time, the uncertainty less the common path credit (CRPR), and the
+data delay from the launch clock pin with and without the hold cells on
+the path. The slack without the cells is
+
+    slack_bare = bare delay - (capture - launch) - hold time - (uncertainty - CRPR),
+
+and an end needs its cells when that slack is under the 5 ps repair
+margin. Table 29 gives the median of each column by class, so a row's
+medians need not add up to its median slack. Need counts the ends under
+the margin without their cells.
+
+.. table:: Table 29. Ends behind hold cells at FF (ps, medians of each column)
+
+   ===========  ==========  =====  ============  ==========  =========  ===========  ==========  =====
+   Layout       Class       Ends   Capture late  Bare delay  Hold time  Unc. - CRPR  Slack bare  Need
+   ===========  ==========  =====  ============  ==========  =========  ===========  ==========  =====
+   1.0 (r37)    scan shift  893    28.4          33.2        5.8        -5.5         +6.9        313
+   1.0 (r37)    SRAM        519    10.4          54.2        50.0       -10.5        +4.0        284
+   1.0 (r37)    functional  1,879  28.4          38.8        5.9        -4.9         +10.5       499
+   1.0 (r37)    ports       16     22.5          18.8        4.0        +8.0         -15.8       16
+   grade (r57)  scan shift  810    28.1          34.1        7.2        -6.2         +6.4        319
+   grade (r57)  SRAM        979    18.2          54.0        50.0       -7.3         -1.3        664
+   grade (r57)  functional  3,296  33.9          44.1        6.7        +0.9         +8.4        1,309
+   grade (r57)  ports       20     24.6          51.5        0.0        +2.5         +23.9       0
+   ===========  ==========  =====  ============  ==========  =========  ===========  ==========  =====
+
+Functional paths (1,932 to 3,977 cells). Every functional end behind hold
+cells lies between registers behind different clock gates, in both
+layouts. Most are short register paths, a clock-to-output and a short wire.
+At the median grade end, 44 ps of bare delay less 6.7 ps of hold time,
+less 0.9 ps of uncertainty after the credit, less the 5 ps margin, leaves
+about 31 ps, so such a path needs a cell once its capture clock arrives
+more than about 30 ps after its launch clock. The 5% OCV alone makes
+about 18 ps of lateness at a latency near 190 ps, before the common path
+credit. The ends grew from 1,879 to
+3,296 and their median lateness from 28.4 to 33.9 ps. Three things in the
+grade's tree did it.
+
+- The inferred clock gates are the smallest cell, which cannot drive their
+  registers at the tree's slew. In 1.0 the tree put a BUFx12 behind 973 of
+  them. On the grade's placement it eased the leaf slew to 65 ps and put a
+  buffer behind only 378, so the registers behind the other gates saw slow
+  edges, and the arrivals spread wider: the mean arrival at FF behind each
+  gate spans 160 to 198 ps, against 180 to 205 ps in 1.0.
+- The bank registers sit behind a set gate and a gate of their own, and
+  the SRAM taps load the set gate's tree, each with a branch of up to the
+  feed distance. In a trial of run r66 a tapped net drove 49 to 53 fF and
+  took up to 46 ps at FF where the buffers of the ``line_in`` tree took 16
+  to 25 ps, so the bank registers came behind the ``line_in`` registers
+  that write them. That pair grew from 536 to
+  1,026 ends, at a median lateness of 40.7 ps against 35.5 ps.
+- Hold was repaired at the tree stage before the grade's own stage sized
+  the SRAM tap drivers up and moved the arrivals again: 1,925 functional
+  cells went in there, against 752 in 1.0.
+
+The bare delay did not shorten (38.8 to 44.1 ps), so faster cells at the
+shorter period are not a cause.
+
+SRAM inputs (623 to 1,830 cells, 519 to 979 ends). The SRAMs were clocked
+later against their bank registers, by 18.2 ps at the median end against
+10.4 ps, and 1.87 cells stand on each end against 1.20. The hold time of
+the SRAM inputs is 50 ps. At the median end, 54 ps of bare delay less the
+hold time, plus 7.3 ps of credit, less the 5 ps margin, leaves about 6 ps,
+so an SRAM whose clock trails its register's by more than that costs a
+cell on that input. 1,708 of the 1,830 cells went in at the tree stage,
+where the grade's offset floor of -60 ps let SRAMs stand up to 46.5 ps
+behind their registers (1.0: 27.3 ps), because the tap stage after it was
+to bring the north row 13 to 19 ps back. The grade's shallower leaves also
+put more taps on lower tree levels within the 80 um feed distance: at the
+tree stage the south row's offsets came to -12.3 to 11.4 ps, against 2.1
+to 21.1 ps in 1.0. The cells stayed when the tap stage moved the offsets
+to -28.4 to 25.8 ps.
+
+Scan shift (1,016 to 958 cells) and ports (16 to 20). Shift paths are the
+shortest of all (34 ps) and see the same skew between gated branches, and
+the chains keep the flops of one gate together in both layouts, so the
+class stayed within 6%. The 20 port cells of the grade sit on
+``reg_rdata`` outputs and one scan output, against ``in_data`` in 1.0. They
+went in at global routing and keep 21 to 32 ps without their cells at
+sign-off's extraction: the layout's constraints take the ``reg_clk`` port
+reference from another register than sign-off does (section 18.5). The
+chains from the ``in_*`` ports start at the port buffers and count as
+functional in every layout (192 ends).
+
+18.2 Bounds by class
+--------------------
+
+Revision B keeps every hold rule of section 12 and of the grade: 8 ps of
+uncertainty, 5% OCV, the 5 ps repair margin at FF and delay cells in LVT
+and RVT only. The total is at most 4,500 cells, 1.0's count and a quarter.
+Each class bound follows from what its cause leaves once the plan of
+section 18.6 removes the rest. Table 30 gives the bounds, which ``make
+g15b-hold-buffers`` checks on the final layout. Its self-test bounds every
+class at one cell, and sign-off plants the grade's routed database in
+revision B's place, which must fail it.
+
+- Scan shift: only the chain links between gates see the skew between
+  gated branches. The layouts have 649 to 893 of them, and the 34 ps shift
+  path needs about one cell at a little over that skew, so 900.
+- SRAM inputs: the plan clocks each SRAM ahead of its bank registers, so
+  an input needs a cell only where its register is early in its bank. The
+  trials gave 0.5 to 0.7 cells per input over the 979 inputs, so 700.
+- Ports: with the port reference taken as sign-off takes it, no
+  ``reg_clk`` port path needs a cell, and 1.0's 16 and a quarter give 20.
+- Functional: the rest of the total, 2,880. Its ends lie between gated
+  branches whose skew the plan cannot take below the OCV's share, and the
+  whole flows of run r67 left 2,090 to 3,119 cells here, so this class
+  carries the layout's variation from run to run.
+
+.. table:: Table 30. Hold cells of revision B by class
+
+   ===========  =========  ===========  =====
+   Class        1.0 (r37)  Grade (r57)  Bound
+   ===========  =========  ===========  =====
+   scan shift   1,016      958          900
+   SRAM inputs  623        1,830        700
+   functional   1,932      3,977        2,880
+   ports        16         20           20
+   total        3,587      6,785        4,500
+   ===========  =========  ===========  =====
+
+18.3 Area in the outline of 1.3
+-------------------------------
+
+The core of 1.3 less the keep-out is 43,276.0 um2, so the band of 62.5 to
+63.5% holds 27,047.5 to 27,480.3 um2 of cells, taps, macros and spares.
+The grade's final layout holds 27,646.1 um2, which is 63.88% of that core,
+so at least 165.8 um2 must come out, and 382.2 um2 to reach the middle of
+the band. Table 31 gives the grade's final layout by kind, as counted on
+its database, beside revision B's (run r67).
+
+.. table:: Table 31. Area by kind (um2)
+
+   ======================  ==========  ==========  =======
+   Kind                    Grade       Rev. B      Change
+   ======================  ==========  ==========  =======
+   SRAMs                   14,044.8    14,044.8    0
+   logic from synthesis    6,162.6     6,217.3     +54.7
+   flops                   5,719.7     5,719.7     0
+   setup repair buffers    522.3       527.8       +5.5
+   rebuilt logic           96.1        46.5        -49.6
+   hold cells              447.2       208.8       -238.4
+   clock gates             297.2       328.9       +31.7
+   clock tree              206.7       159.2       -47.5
+   spares and ties         69.5        69.5        0
+   taps                    63.2        62.9        -0.3
+   port buffers            16.8        16.1        -0.7
+   total                   27,646.1    27,401.5    -244.6
+   ======================  ==========  ==========  =======
+
+The hold cells (3,461 fewer) and the clock tree pay for the fit and for
+the 1,089 gates one size up. The logic row holds the cells that repair
+sized up, and the SRAM feeds and gate delays of section 18.6. The logic,
+flops, SRAMs, spares and taps stay as synthesis and the plans make them,
+and the repair buffers and rebuilt logic of setup repair moved with each
+whole flow of run r67 by up to 210 um2, which took one flow to 63.70%.
+Revision B's total is 63.32% of the core, 78.8 um2 under the band's top.
+
+18.4 Pins and outline
+---------------------
+
+The floorplan of revision B is that of 1.3. With the grade's synthesized
+area, a growth of 0.170 gives the 612 rows of 1.3 (Table 24), and the
+floorplan stage then places the die, the core, the SRAM rows, the keep-out
+and every pin exactly as for 1.3, since all follow from the row count and
+the released settings. A synthesis that moved the row count would move
+them all, so ``make g15b-outline`` compares the placed and the final DEF
+with 1.3's final DEF (die, every row, every pin's layer, shape, place and
+direction, and every blockage, the keep-out's included) and fails on any
+difference, and its self-test moves a row. Sign-off's frozen table keeps
+the ports, the pins, their order and the outline of 1.3, and ``make
+g15b-lef-pins`` compares the abstract with 1.3's, size and pin shapes
+included.
+
+18.5 Port reference of ``reg_clk``
+----------------------------------
+
+The register port's delays count from the clock arrival at one register
+of ``reg_clk``, the one nearest the mean arrival at every corner that the
+timing session holds. The layout's repair stages hold SS and FF together
+and pick the register before the wires are extracted, while sign-off picks
+it at FF alone on extracted wires. A later reference makes input hold
+easier and output hold harder, an earlier one the reverse, so the two
+picks differ in both directions by the gap between their FF arrivals. The
+grade's final stage covered the gap by a measured 10 ps more hold
+uncertainty inside ``reg_clk`` (run r57). Revision B's final stage derives
+it on its own layout: once the wires are extracted it reads the
+constraints again, so that the layout's pick rests on the extracted wires,
+finds the register that sign-off takes at FF, and adds the FF arrival gap
+between the two, rounded up to 1 ps, to the 8 ps of hold uncertainty
+inside ``reg_clk``. On run r67 the two registers lie 0.3 ps apart at FF,
+so 1 ps is added.
+
+18.6 Layout
+-----------
+
+Revision B runs the grade's stages with a settings file of its own over the
+grade's, one stage of its own and two scripts in the tree stage, each aimed
+at a cause of section 18.1. The trials of runs r66 and r67 judged each
+change at the tree stage and after global routing, on hold cells by class,
+setup slack and utilization, and the whole flows of run r67 on the final
+layout.
+
+- Clock gates sized before the tree. The inferred gates that drive up to
+  16 registers take ICGx3 in place of ICGx1 (1,089 gates), so that each
+  drives its registers at the tree's slew. The tree then needs 816 buffers
+  instead of about 1,700 on this placement, with a level less below each
+  gate. ICGx2 and ICGx4 left 459 and 635 more hold cells at global routing
+  than ICGx3, and ICGx4 takes 16 um2 more.
+- SRAM feeds split off the tree. Once the tree stage has tapped each SRAM
+  on a net of its set's tree, a copy of that net's driver, on the same
+  input and in the same place, takes the SRAM branches over, so the
+  tapped net keeps its own loads and the bank registers below it are not
+  slowed.
+- Gated branches aligned. After the feeds, each clock gate of the RTL in
+  turn, the set gates first, then the lane gates, ``addr_gen`` and
+  ``line_out``, takes the clock that brings the mean arrival of its
+  registers at FF nearest the mean of all registers of ``clk``: its own net
+  when it is within 5 ps, or else another net of the ungated tree within
+  60 um, or a BUFx4, BUFx8 or BUFx12 between its own net and its clock
+  pin. The ``line_in`` gate, last, aims at the mean of the bank registers
+  that it writes. On run r67 the set gates moved up the tree, from 247.8
+  and 244.1 ps to 217.4 and 224.6 ps against a mean of about 221 ps, which
+  also keeps every port register of the banks within the 33.3 ps that the
+  clocking rules allow at SS.
+- SRAM taps. Each SRAM may be fed from a net within 100 um instead of 80
+  um, since in the outline of 1.3 no net of its set's tree lies within 80
+  um of the north-row SRAMs of bank 0. The tree stage aims at 30 ps ahead
+  of the bank registers instead of 20 ps, since the feeds no longer load
+  the tree, and stops only below -50 ps, because its placement estimate
+  puts those two SRAMs about 15 ps further behind than the routed layout
+  does. The routed check holds -40 ps.
+- Spares. The grade's fit of the spare plan left a control reach of 20.3
+  to 21.0 um on this placement, over the bound of 21 um once the plan's
+  1 um allowance is added and rounded up. A further fit moves one of the
+  four clusters nearest the flop that sets the reach, by up to 12 grid
+  steps at a time, while the reach over all flops stays within its bound,
+  and brings the control reach to 19.3 um. The clusters keep their kinds,
+  counts, windows and ties.
+
+Leaf slews of 40 and 50 ps, a skew limit of 15 ps, a tree of smaller
+buffers, hold repair left out of the tree stage, SRAM taps aimed at 35 and
+40 ps, larger trunk buffers in the set trees and ICGx4 from synthesis were
+tried and not kept (runs r66 and r67). Hold cells on the short branch of a
+shared end and chains ordered by clock leaf were not tried, because the
+classes came within their bounds without them.
+
+18.7 Results
+------------
+
+Revision B's layout of run r67 fits the outline of 1.3 at 63.33% by the
+floorplan check, with 3,324 hold cells (752 scan shift, 482 SRAM inputs,
+2,090 functional, no port), each class within its bound, against 6,785 in
+the grade. Table 32 gives the ends of revision B's final layout as Table 29
+gives 1.0's and the grade's.
+
+.. table:: Table 32. Ends behind hold cells at FF, revision B (ps, medians of each column)
+
+   ===========  =====  ============  ==========  =========  ===========  ==========  ====
+   Class        Ends   Capture late  Bare delay  Hold time  Unc. - CRPR  Slack bare  Need
+   ===========  =====  ============  ==========  =========  ===========  ==========  ====
+   scan shift   665    30.4          33.6        5.9        -8.8         +7.5        206
+   SRAM         385    14.4          57.0        50.0       -10.7        +6.6        168
+   functional   1,735  30.0          40.4        5.2        -0.2         +12.1       316
+   ===========  =====  ============  ==========  =========  ===========  ==========  ====
+
+The SRAM ends fell from 979 to 385, and the functional ends from 3,296 to
+1,735. The ``line_in`` to bank pair keeps 598 ends at a median lateness of
+31.3 ps, the ``in_*`` port paths into ``line_in`` carry 475 cells on their
+193 ends, and the lane stages keep their pairs at 28 to 30 ps, which is
+mostly the OCV's share. ``make g15b-hold-setup`` finds every end behind
+hold cells above its setup slack at SS, the closest a rounding register at
++13.1 ps.
+
 Appendix A. Bank map tables
 ===========================
 
