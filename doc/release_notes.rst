@@ -719,8 +719,9 @@ Revision B lays the 1.5 GHz grade out anew in the die, core, rows, pins
 and keep-out of 1.3, so that the chip takes it in the slot of 1.3
 unchanged (the specification, section 18, and the integration datasheet,
 section 14). Its RTL, function, ID and constraints are the grade's. It is
-laid out (run r67, commit ef4166b) and its own checks pass but one; it is
-not yet released.
+laid out (run r67, commit ef4166b), its whole sign-off run in the
+project's checkout gave SIGNOFF PASS (31 passed), and its own checks pass
+but one; it is not yet released.
 
 10.1 What changed
 -----------------

@@ -12,7 +12,7 @@ Run r67: revision B of the grade in the outline of 1.3
 r67 laid out revision B, the grade in the die, rows, pins and keep-out of
 1.3 (specification, section 18), in the project's checkout, ran its own
 checks on the final layout and a whole sign-off run with the figures
-recorded. The trials ran the stage scripts from a saved placement of
+recorded, which gave SIGNOFF PASS. The trials ran the stage scripts from a saved placement of
 revision B (612 rows) with a settings file of the trial's own over revision
 B's, through the tree stage and global routing, and counted the hold cells
 by class there. Utilization in the trials is at global routing without the
@@ -149,7 +149,51 @@ Every self-test failed as it must. The Liberty readback is the one own
 check that fails, so ``make g15b-signoff`` stops at its prerequisite
 ``g15b-lef-pins``, and the sign-off run below ran the command directly.
 
-5. Not done
+5. Sign-off run
+===============
+
+``signoff run signoff/fft_engine_g15b.toml --record -j 8`` ran in the
+project's checkout on flow 7, after the views of flow 7 were committed in
+views/g15b. Every check that it had run by the end of its layout groups
+passed, ``frozen`` (4 of 4: ports, pins, pin order and outline against
+1.3's final DEF), ``rebuilt`` and ``lvs`` among them, with these figures
+from its timing and drop reports::
+
+    func SS setup +12.4 ps    func FF hold +2.7 ps
+    shift SS setup +430.6 ps  shift FF hold +2.7 ps
+    IR drop VDD 1.25%, VSS 1.33%
+
+The revision's own fault, the grade's routed database in revision B's
+place, failed the bound check as it must::
+
+    FAIL  hold cells scan_shift      958, bound 900
+    FAIL  hold cells sram_input     1830, bound 700
+    FAIL  hold cells functional     3977, bound 2880
+    FAIL  hold cells total          6785, bound 4500
+    FAIL  hold cells: 4 classes over their bounds
+
+The run took 1 h 34 min at a peak of 9.4 GB and ended in::
+
+    SIGNOFF PASS fft_engine_g15b: 31 passed; not applicable: antenna, levels, record
+
+``faults`` passed 3 of 3 (the 1.35 GHz clock file caught by ``sdc``, the
+M7 straps of VDD caught by ``ir``, the grade's database caught by the
+bound check), and ``record`` wrote its 23 figures into runs/signoff.csv.
+It ran in the project's checkout and not at the release bars.
+
+6. The 1.4 layout
+=================
+
+The grade's stage wrapper and make include changed for revision B (a list
+of settings files, the tree stage's and the final stage's scripts, the
+spare refit, the targets from a template), each change leaving the grade's
+settings as they were. ``make g15-layout`` in the project's checkout at
+commit ef4166b rebuilt every stage of the grade and gave the final DEF
+checksum of r60, fbefdd9c4ca36f8292a79546e2527cfc. CI's clean clone of
+6c2cdd0 rebuilt revision B to flow 7's checksum,
+1cd6bf00b7d8b28ea21c2e2d0912e8ea, and passed in 1,252 s.
+
+7. Not done
 ===========
 
 The release run from a clean checkout, ``make g15b-signoff`` with the
@@ -157,5 +201,4 @@ release bars, and ``make signoff`` over all six configurations were not
 run. The cause of the Liberty arc of ``out_ready`` was not found. The
 functional class carries the run-to-run variation of repair (2,090 to
 3,119 cells over the flows), and the OCV's share of the skew between gated
-branches was not worked. The 1.4 layout was rebuilt after the wrapper's
-first change (run r66, section 5) but not after the later ones.
+branches was not worked.

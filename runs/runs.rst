@@ -84,6 +84,8 @@ are estimates. Runs marked with a record have a page in this folder.
    r63  fcc5a76   release        +13.3     0         +7.7   47        0    63.49%  +617    r57
    r64  fcc5a76   release        +13.3     0         +7.7   47        0    63.3%   +274    r57
    r65  fcc5a76   release        +13.2     0         +6.4   47        0    63.3%   85,097  r57
+   r66  41ad0a6*  global route   -10.5     -63.9     +8.3   49        --   63.45%  85,836  r66
+   r67  ef4166b   sign-off       +12.4     0         +2.7   46        0    63.33%  85,673  r67
    ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -126,3 +128,14 @@ flow run. r62 ran the 1.3 configuration again at the release bars in the
 checkout of r60, whose 1.3 layout has the same DEF checksum as the
 project's checkout, and r63, r64 and r65 ran 1.2, 1.1 and 1.0 there in
 turn; all four passed.
+
+Run r66 read the hold cells of 1.0 and of the grade at their causes and
+ran the first trials of revision B, the grade in the outline of 1.3, to
+global routing on uncommitted settings; its row gives the best trial (leaf
+slew 40 ps, feed distance 100 um), whose Area is without the spares.
+
+Run r67 laid out revision B in the outline of 1.3, in trials and seven
+whole flows, and ran its own checks and a whole sign-off run with the
+figures recorded on the last, at commit ef4166b. Its WNS and hold are
+sign-off's, its Area the floorplan check's and its Cells those at global
+route.
