@@ -2026,7 +2026,9 @@ classes came within their bounds without them.
 ------------
 
 Revision B's layout of run r67 fits the outline of 1.3 at 63.33% by the
-floorplan check, with 3,324 hold cells (752 scan shift, 482 SRAM inputs,
+floorplan check, and its whole sign-off run gave SIGNOFF PASS, with +12.4
+ps of setup at SS, +2.7 ps of hold at FF and 1.25% and 1.33% of static
+drop. It holds 3,324 hold cells (752 scan shift, 482 SRAM inputs,
 2,090 functional, no port), each class within its bound, against 6,785 in
 the grade. Table 32 gives the ends of revision B's final layout as Table 29
 gives 1.0's and the grade's.
