@@ -107,8 +107,10 @@ without the fix. Bench runs are named by their ``+test`` value.
      - minor
      - The SRAM's Liberty gives about 3.8 mW per clocked SRAM, more than the
        3 mW that the requirement states.
-     - The grid is sized for the power that the sign-off reports; the
-       configuration adds power only where an SRAM draws less.
+     - The grid is sized for the power that the sign-off reports. The drop
+       check takes each SRAM at its Liberty power under the full-load
+       workload (75.3 mW for the twenty in r37, 3.76 mW each on average,
+       an estimate from the SRAM's typical-only view).
      - power grid derivation; sign-off drop check
    * - R12
      - minor

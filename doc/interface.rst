@@ -182,10 +182,16 @@ configuration to the core. Any other start is refused: it sets
 START_REFUSED and changes nothing else.
 
 The core takes a start (PENDING falls) when no other batch is loading,
-waiting to load, being transformed, or done with its passes and waiting
-for the output to become free. It then raises ``in_ready`` for its
-first beat. At most two batches are in the core: one being loaded or
-transformed and one being unloaded. A start can be written while a batch
+waiting to load, being transformed, done with its passes and waiting for
+the output to become free, or ended by a framing error and waiting to send
+its done event after the batch before it. It then raises ``in_ready`` for
+its first beat. A start is taken, and ``in_ready`` rises, within eight
+``clk`` cycles of the acknowledge of its write or of the core becoming
+free, whichever is later. A waiting start is taken as the batch ahead
+starts to unload, at most eight cycles before that batch raises
+``out_valid``. PENDING falls within three ``reg_clk`` cycles after
+``in_ready`` rises, and never before. At most two batches are in the core:
+one being loaded or transformed and one being unloaded. A start can be written while a batch
 is running, so that batches follow without gaps.
 
 When a batch is done (its last output beat sent, or ended by a framing
@@ -198,9 +204,11 @@ Writes to CONFIG and SHIFT while a batch runs take effect at the next
 start.
 
 Done events return in start order, a batch ended by a framing error
-included, and the core spaces them at least 32 ``clk`` cycles apart, so
-that the register side, which needs about four ``reg_clk`` cycles to take
-one, never misses an event.
+included. The core sends a done event within three ``clk`` cycles of the
+batch's last output beat or its framing beat, or 33 cycles after the event
+before it if that is later. The register side takes it (DONE_SEQ,
+DONE_COUNT, the flags and BUSY) within four ``reg_clk`` cycles, so it
+never misses an event.
 
 4. Resets
 =========
@@ -226,9 +234,13 @@ register side sees the reset within four ``reg_clk`` cycles: it clears
 BUSY, PENDING, START_SEQ and DONE_SEQ, sets ABORTED, and sets CORE_IN_RESET
 until the reset has ended. CONFIG, SHIFT, DONE_COUNT, OVERFLOW_PASS and the
 sticky flags other than ABORTED keep their values, and the register port keeps
-answering. ABORTED is also set at power-up when ``rst_n`` is released after
-``reg_rst_n``, since the core is then in reset alone for a while. A start
-written while CORE_IN_RESET is 1 is refused.
+answering. ABORTED stays set while CORE_IN_RESET is 1, so a clear takes
+effect only after that. CORE_IN_RESET falls at the fourth ``reg_clk`` edge
+after the reset has ended, or the fifth where the release meets an edge. A
+start written while CORE_IN_RESET is 1 is refused. ABORTED is also set at
+power-up when ``rst_n`` is released more than three ``reg_clk`` cycles
+after ``reg_rst_n``, since the core is then in reset alone for a while. For
+a shorter gap it may be set or not.
 
 4.3 Register reset alone
 ------------------------
@@ -243,9 +255,10 @@ started batch. ABORTED is not set by a register reset.
 4.4 After a reset
 -----------------
 
-The first access or beat after a reset is answered normally. A register
-request held through a register reset is acknowledged after the reset
-ends. No port accepts a transfer while the logic behind it is in reset:
+After ``reg_rst_n`` rises, ``reg_ack`` stays 0 until the sixth
+``reg_clk`` edge, or the seventh where the release meets an edge. A
+request presented earlier is acknowledged at that edge, and later ones in
+cycle n+2. No port accepts a transfer while the logic behind it is in reset:
 ``in_ready`` and ``reg_ack`` are 0 and ``out_valid`` is 0.
 
 5. Collisions
@@ -270,7 +283,10 @@ Table 4 gives the outcome wherever requests can meet.
    long batch followed by a short one       the short batch's first pass waits until the long
                                             batch's result set is read out
    reset during a crossing transfer         both ends are cleared; the transfer is lost and
-                                            the register side reports ABORTED (core reset)
+                                            the register side reports ABORTED (core reset).
+                                            A core reset loses every done event that the
+                                            register side has not taken when it sees the
+                                            reset (section 4.2), and no other
    core reset as a done event is taken      the event is lost as in the row above, or counted
                                             with each OVERFLOW_PASS bit as the batch set it
                                             or cleared and OVERFLOW set exactly when one of

@@ -310,6 +310,11 @@ that the specification limits.
    40 lines of 64  640    640   6 x 640          7 x 16  640     5,232     5,200     5,300
    ==============  =====  ====  ===============  ======  ======  ========  ========  =====
 
+For a batch of L lines of N points, a pass of radix r takes
+ceil(L/2) x N/r cycles. With the output free, the first output beat
+follows the last input beat within the sum of the passes plus 16 cycles for
+each pass and one more.
+
 A gap of about 16 cycles between phases covers the pass pipeline (12 edges
 from read address to SRAM write) and the sequencer's hand-over. The next
 pass's first read comes 12 cycles after the previous pass's last read,
