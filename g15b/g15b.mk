@@ -27,7 +27,10 @@ G15B_SPARES := CHECK_SPARES=$(G15B_PNR)/spare_plan.tcl
 # Hold cells by class within the bounds of the specification, section 18.2
 G15B_HOLD_BOUNDS := scan_shift 900 sram_input 700 functional 2880 port 20 total 4500
 G15B_HOLD        := HOLD_CLASS_BOUNDS="$(G15B_HOLD_BOUNDS)"
-G15B_SIGNOFF_CHECKS := g15b-hold-bounds-selftest g15b-outline g15b-outline-selftest g15b-outline-reference-check
+# The planted fault that puts the grade's routed database in revision B's
+# place needs the grade's layout
+G15B_SIGNOFF_CHECKS := g15b-hold-bounds-selftest g15b-outline g15b-outline-selftest g15b-outline-reference-check \
+                       g15-layout
 G15B_CI_CHECKS      := g15b-outline g15b-outline-selftest
 
 $(eval $(call grade_targets,g15b,G15B))
@@ -55,8 +58,14 @@ $(PNR_DIR)/7_gates.odb: $(call stamp,g15b/flow/gate_sizes.tcl) $(FLOW_COMMON) \
 $(PNR_DIR)/8_cts.odb: $(call stamp,$(PNR_DIR)/7_gates.odb) $(call stamp,g15b/flow/sram_feeds.tcl) \
                       $(call stamp,g15b/flow/gate_delays.tcl)
 
+# Output ports that share their net with cells inside get buffers of their
+# own on the routed database, which the final stage reads
+$(PNR_DIR)/10_ports.odb: $(call stamp,g15b/flow/port_buffers.tcl) $(FLOW_COMMON) \
+                         $(call stamp,$(PNR_DIR)/10_detail_route.odb)
+	$(call run_stage_script,port_buffers,g15b/flow/port_buffers.tcl)
+
 # The final stage derives the reg_clk hold uncertainty
-$(PNR_DIR)/11_eco.odb: $(call stamp,g15b/flow/reg_clk_reference.tcl)
+$(PNR_DIR)/11_eco.odb: $(call stamp,g15b/flow/reg_clk_reference.tcl) $(call stamp,$(PNR_DIR)/10_ports.odb)
 
 # The grade's spare fit leaves the control reach over its bound on this
 # placement, so the clusters move further towards the control flops

@@ -50,9 +50,10 @@ set gate_delay_tolerance    5.0
 # Stage inputs
 # =============================================================================
 
-# The tree stage reads the sized gates, and global route the spares as in
-# the grade
-set grade_inputs            {cts {7_placed 7_gates} global_route {8_cts 8_spares}}
+# The tree stage reads the sized gates, global route the spares as in the
+# grade, and the final stage the routed database with its port buffers
+set grade_inputs            {cts {7_placed 7_gates} global_route {8_cts 8_spares}
+                             eco {10_detail_route 10_ports}}
 
 # =============================================================================
 # ECO
