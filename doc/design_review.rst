@@ -756,7 +756,11 @@ alone. The review recomputed the draft's arithmetic (the area band, Table
 target of revision B through the plan. The scripts, netlists and layouts
 were not seen. Table 6 gives the findings, the make target or sign-off
 check that shows each met, and its state after run r67. Section 18 of the
-specification is the plan as revised for them.
+specification is the plan as revised for them. Run r68 added the output
+port buffers of the specification's section 18.8 to r67's layout and
+measured the figures of the table again, sign-off's included, with the
+same results, but for the area by kind of B2 (Table 31), which it did not
+count again.
 
 .. list-table:: Table 6. Review findings on revision B
    :header-rows: 1

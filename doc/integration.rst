@@ -470,7 +470,7 @@ and the grade's clocks and budgets, and the chip takes it in the slot of
 order, the supply pins and the keep-out are those of 1.3. The chip takes
 revision B from the views that ``make g15b-handoff`` builds into
 build/g15b/handoff, and the LEF and both Liberty views are committed in
-views/g15b. The figures of this section come from run r67 (runs/r67.rst)
+views/g15b. The figures of this section come from run r68 (runs/r68.rst)
 and rest on the SRAM's typical-only view wherever an SRAM is involved.
 
 14.1 Outline and pins
@@ -488,34 +488,41 @@ revision B with no change.
 ---------------------
 
 The constraints are the grade's (section 13.2). Table 12 gives the worst
-port arcs of revision B's Liberty views from the readback check of r67.
-Every arc lies within its tolerance of flat timing except the setup arc of
-``out_ready``, which the views give 0.59 ps (SS) and 0.24 ps (FF) more
-pessimistic than flat timing, against a tolerance of 0.10 ps. That arc
-ends at the clock gate enables of ``line_out``, and the cause of the gap
-was not found.
+port arcs of revision B's Liberty views from the readback check of r68,
+as flat timing gives them, and the largest deviation of the views from
+it. Every arc lies within its tolerance: 0.10 ps for setup and hold, 3 ps
+for clock to output.
 
-.. table:: Table 12. Worst port arcs of revision B's Liberty views, r67 (ps)
+Every output port of revision B is driven by a cell that no cell inside
+the block loads (the specification, section 18.8), so the load that the
+chip puts on an output changes no path inside it, up to the output's
+max_capacitance in the views. ``in_ready``, ``out_valid`` and
+``scan_out`` 1, 3, 12 and 15 are driven by a BUFx4 at their pin, which
+puts the clock to output of ``in_ready`` 29.7 ps later at SS than in run
+r67's layout. In 1.3, ``in_ready`` and ``scan_out`` 0, 13 and 14 share
+their net with cells inside.
+
+.. table:: Table 12. Worst port arcs of revision B's Liberty views, r68 (ps)
 
    ==========  ======  =======  =======  ============  ============  =========
    Group       Corner  Setup    Hold     Clock to      Clock to      Largest
                                          out min       out max       deviation
    ==========  ======  =======  =======  ============  ============  =========
-   ``in_*``    SS      -48.0    269.5    518.6         611.5         2.17
-   ``in_*``    FF      -50.6    168.5    306.8         353.5         1.29
-   ``out_*``   SS      -137.9   264.6    414.3         556.8         1.13
-   ``out_*``   FF      -82.3    175.1    246.4         327.1         0.80
-   ``reg_*``   SS      69.0     108.4    238.7         410.5         0.64
-   ``reg_*``   FF      17.6     70.3     137.0         227.2         0.51
-   scan        SS      -23.7    251.5    424.1         636.7         0.87
-   scan        FF      -24.4    166.9    253.2         351.6         0.58
+   ``in_*``    SS      -48.0    269.4    548.3         640.3         0.60
+   ``in_*``    FF      -50.5    168.5    320.7         370.4         0.54
+   ``out_*``   SS      -138.0   264.6    414.2         559.1         0.94
+   ``out_*``   FF      -82.4    175.1    246.3         332.8         0.51
+   ``reg_*``   SS      69.0     108.4    238.7         410.0         0.63
+   ``reg_*``   FF      17.6     70.3     137.0         226.9         0.51
+   scan        SS      -23.7    251.4    441.4         643.9         0.74
+   scan        FF      -24.4    166.8    261.1         360.6         0.47
    ==========  ======  =======  =======  ============  ============  =========
 
-At the registers ``clk`` arrives 366.3 ps after its pin on average at SS
-and 216.8 ps at FF, with every port register within 30.8 ps of that mean
-at SS (``make g15b-clock-report``). That is 42.3 ps later than the grade's
-324.0 ps at SS and 20.1 ps later than 1.3's 346.2 ps, so a chip tree
-balanced to 1.3's insertion sees revision B's port registers 20.1 ps later
+At the registers ``clk`` arrives 365.9 ps after its pin on average at SS
+and 216.6 ps at FF, with every port register within 30.8 ps of that mean
+at SS (``make g15b-clock-report``). That is 41.9 ps later than the grade's
+324.0 ps at SS and 19.7 ps later than 1.3's 346.2 ps, so a chip tree
+balanced to 1.3's insertion sees revision B's port registers 19.7 ps later
 at SS, which the Liberty arcs above already hold. ``reg_clk`` arrives
 166.4 ps after its pin at SS.
 
@@ -527,7 +534,7 @@ at 1.5 GHz beside the grade's, by ``make g15b-power-reports``, on the
 final netlist with extracted parasitics and the bench's activity. SRAM
 power rests on the typical-only view and is an estimate in every row.
 
-.. table:: Table 13. Power by workload, revision B (r67) against the grade (r57), mW
+.. table:: Table 13. Power by workload, revision B (r68) against the grade (r57), mW
 
    ==========  ======  ==========  ==========  ==========  ==========
    Workload    Corner  Rev. B      of it       Grade       of it

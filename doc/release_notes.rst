@@ -718,10 +718,11 @@ Table 15 gives the surviving mutants and why none is seen.
 Revision B lays the 1.5 GHz grade out anew in the die, core, rows, pins
 and keep-out of 1.3, so that the chip takes it in the slot of 1.3
 unchanged (the specification, section 18, and the integration datasheet,
-section 14). Its RTL, function, ID and constraints are the grade's. It is
-laid out (run r67, commit ef4166b), its whole sign-off run in the
-project's checkout gave SIGNOFF PASS (31 passed), and its own checks pass
-but one; it is not yet released.
+section 14). Its RTL, function, ID and constraints are the grade's. It was
+laid out in run r67 (commit ef4166b), and run r68 (commit 241d35e) added
+buffers on the output ports that shared their net with cells inside.
+Its whole sign-off run in the project's checkout gave SIGNOFF PASS (31
+passed, run r68), and every own check passes; it is not yet released.
 
 10.1 What changed
 -----------------
@@ -737,15 +738,26 @@ spares further and derives the ``reg_clk`` hold uncertainty of the final
 stage from its own tree. Its settings and stages stand in g15b/, and the
 grade's wrapper runs them.
 
+The Liberty readback of r67's layout failed on the setup of ``out_ready``
+(0.59 ps at SS and 0.24 ps at FF off flat timing, tolerance 0.10 ps). Its
+paths pass a gate whose other input the ``out_valid`` port net drives,
+and the views' input arcs are written with each output at the largest
+load of its tables. A stage after detailed routing now gives each output
+port whose net has loads inside a buffer that drives the port alone
+(``in_ready``, ``out_valid`` and ``scan_out`` 1, 3, 12 and 15), so no load
+on an output reaches a path inside (the specification, section 18.8). The
+readback then passes, with 0.00 ps on ``out_ready``, and the clock to
+output of ``in_ready`` is 29.7 ps later at SS.
+
 10.2 Figures
 ------------
 
-Table 16 gives the main figures of run r67 beside the grade's.
+Table 16 gives the main figures of run r68 beside the grade's.
 
-.. table:: Table 16. Revision B (r67) against the grade (r57, r58)
+.. table:: Table 16. Revision B (r68) against the grade (r57, r58)
 
    ===============================  ==================  ==================
-   Figure                           Rev. B (r67)        grade
+   Figure                           Rev. B (r68)        grade
    ===============================  ==================  ==================
    die                              44,836 um2 (1.3's)  45,271 um2
    routed utilization               63.33%              63.25%
@@ -761,8 +773,8 @@ Table 16 gives the main figures of run r67 beside the grade's.
 10.3 Open
 ---------
 
-The Liberty readback of revision B fails on one arc: the views give the
-setup of ``out_ready`` 0.59 ps (SS) and 0.24 ps (FF) more pessimistic
-than flat timing, against a tolerance of 0.10 ps, and the cause was not
-found. The release run from a clean checkout and ``make signoff`` over
-all six configurations have not been run.
+The release run from a clean checkout has not been run, and ``make
+signoff`` has not passed as one command over all six configurations: a
+run of it from a clean checkout of c2faba8 stopped at revision B's Liberty
+readback, which r68 mended. The functional hold class moved from 2,090 to
+3,119 cells over the whole flows of run r67, against its bound of 2,880.

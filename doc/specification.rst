@@ -1937,6 +1937,8 @@ flops, SRAMs, spares and taps stay as synthesis and the plans make them,
 and the repair buffers and rebuilt logic of setup repair moved with each
 whole flow of run r67 by up to 210 um2, which took one flow to 63.70%.
 Revision B's total is 63.32% of the core, 78.8 um2 under the band's top.
+The six output port buffers of section 18.8 (run r68) add 0.6 um2, and the
+floorplan check gives 63.33% before and after them.
 
 18.4 Pins and outline
 ---------------------
@@ -2030,13 +2032,14 @@ classes came within their bounds without them.
 18.7 Results
 ------------
 
-Revision B's layout of run r67 fits the outline of 1.3 at 63.33% by the
-floorplan check, and its whole sign-off run gave SIGNOFF PASS, with +12.4
-ps of setup at SS, +2.7 ps of hold at FF and 1.25% and 1.33% of static
-drop. It holds 3,324 hold cells (752 scan shift, 482 SRAM inputs,
-2,090 functional, no port), each class within its bound, against 6,785 in
-the grade. Table 32 gives the ends of revision B's final layout as Table 29
-gives 1.0's and the grade's.
+Revision B's layout of run r68, which is r67's with the port buffers of
+section 18.8, fits the outline of 1.3 at 63.33% by the floorplan check,
+and its whole sign-off run gave SIGNOFF PASS, with +12.4 ps of setup at
+SS, +2.7 ps of hold at FF and 1.25% and 1.33% of static drop, as r67's
+did. It holds 3,324 hold cells (752 scan shift, 482 SRAM inputs, 2,090
+functional, no port), each class within its bound, against 6,785 in the
+grade. Table 32 gives the ends of r67's final layout, whose hold cells
+r68's keeps, as Table 29 gives 1.0's and the grade's.
 
 .. table:: Table 32. Ends behind hold cells at FF, revision B (ps, medians of each column)
 
@@ -2055,6 +2058,39 @@ The SRAM ends fell from 979 to 385, and the functional ends from 3,296 to
 mostly the OCV's share. ``make g15b-hold-setup`` finds every end behind
 hold cells above its setup slack at SS, the closest a rounding register at
 +13.1 ps.
+
+18.8 Output ports
+-----------------
+
+An output port whose net also feeds cells inside the block lets the load
+that the chip puts on the port slow those cells' inputs, so paths inside
+the block move with a load that the views cannot name. The views' input
+arcs are written with each output at the largest load of its tables, and
+the readback's flat timing takes the constraints' 10 fF. In r67's layout
+``out_ready`` reached the enables of the ``line_out`` clock gates through
+an OR2 whose other input came, through a NAND2, from the net of
+``out_valid``, which fed that NAND2 as well as the port. At 92.16 fF on
+``out_valid``, the largest load of its tables, the NAND2's input slew
+rises from 122 ps to about 600 ps and the OR2's output slew with it, so
+the views gave the setup of ``out_ready`` 0.59 ps (SS) and 0.24 ps (FF)
+more pessimistic than flat timing, over the readback's 0.10 ps (run r68).
+
+Revision B's flow therefore ends its routing with a stage of its own,
+``g15b/flow/port_buffers.tcl`` (10_ports). Each output port whose net has
+loads inside gets a BUFx4 at its pin that drives the port alone; the port
+keeps its net's name, the net is kept from repair, and the changed nets
+are routed anew, every other wire staying as it is. The stage fails where
+a port still shares its net. In run r68 it buffered ``in_ready``,
+``out_valid`` and ``scan_out`` 1, 3, 12 and 15 (0.6 um2), and the readback
+gives 0.00 ps on ``out_ready`` at both corners. The buffer puts the clock
+to output of ``in_ready`` 29.7 ps later at SS and 13.9 ps later at FF,
+which the views hold.
+
+Releases 1.0 to 1.4 are not changed. In 1.0 to 1.3 ``in_ready`` and
+``scan_out`` 0, 13 and 14, and in 1.4 ``in_ready``, share their net with
+cells inside; their readbacks pass within 0.10 ps at the constraints'
+load, and a chip that loads those ports otherwise moves paths inside them
+that their views do not follow.
 
 Appendix A. Bank map tables
 ===========================

@@ -86,6 +86,7 @@ are estimates. Runs marked with a record have a page in this folder.
    r65  fcc5a76   release        +13.2     0         +6.4   47        0    63.3%   85,097  r57
    r66  41ad0a6*  global route   -10.5     -63.9     +8.3   49        --   63.45%  85,836  r66
    r67  ef4166b   sign-off       +12.4     0         +2.7   46        0    63.33%  85,673  r67
+   r68  241d35e   sign-off       +12.4     0         +2.7   46        0    63.33%  85,673  r68
    ===  ========  =============  ========  ========  =====  ========  ===  ======  ======  ======
 
 Cells are the standard cells at global route (taps included, no fill),
@@ -139,3 +140,9 @@ whole flows, and ran its own checks and a whole sign-off run with the
 figures recorded on the last, at commit ef4166b. Its WNS and hold are
 sign-off's, its Area the floorplan check's and its Cells those at global
 route.
+
+Run r68 found the cause of revision B's failing Liberty arc, added the
+stage that buffers output ports which share their net with cells inside,
+and ran revision B's flow, its own checks and its whole sign-off run at
+commit 241d35e. Its stages up to detailed routing are r67's, so its Cells
+at global route are r67's.

@@ -124,16 +124,16 @@ fft_engine_g15b,bench_quiet64_from_ns,4203
 fft_engine_g15b,bench_quiet64_to_ns,8163
 fft_engine_g15b,bench_workload_from_ns,2026
 fft_engine_g15b,bench_workload_to_ns,7259
-fft_engine_g15b,cell_area_um2,13293.8
+fft_engine_g15b,cell_area_um2,13294.4
 fft_engine_g15b,core_area_um2,20444.1
 fft_engine_g15b,die_area_um2,44836.4
 fft_engine_g15b,excepted_endpoints,180
 fft_engine_g15b,exceptions,11
-fft_engine_g15b,hold_slack_ns,0.002718
+fft_engine_g15b,hold_slack_ns,0.002712
 fft_engine_g15b,max_delays_ns,0.6666
 fft_engine_g15b,period_ns,0.6666
 fft_engine_g15b,power_mw,106.505
 fft_engine_g15b,setup_slack_ns,0.012403
 fft_engine_g15b,synth_cells,72438
 fft_engine_g15b,timed_endpoints,67631
-fft_engine_g15b,wire_length_um,693124
+fft_engine_g15b,wire_length_um,693131
