@@ -31,10 +31,11 @@ from and the run that signed each off.
             ID 0x46465403                   1.2 layout (eco/eco3)
    1.4      the 1.5 GHz grade, ``clk`` at   new layout (g15/)            r57, r58 at 2837516         r60 at fcc5a76
             666.6 ps
-   1.5      revision B of the grade         in development               not yet measured            none
+   1.5      revision B of the grade, in     new layout in 1.3's outline  r68 at 241d35e, 536e160     r68 at 6be1f52
+            1.3's outline and pins          (g15/ with g15b/)
    =======  ==============================  ===========================  ==========================  ======================
 
-Releases 1.0 to 1.4 stay buildable and signed off side by side. The
+Releases 1.0 to 1.5 stay buildable and signed off side by side. The
 four releases at 1.35 GHz passed together at the release bars in run r54
 at d40a37c, and again one at a time in the clean checkout of fcc5a76 that
 ran the release run of the grade (r62 for 1.3, r63 for 1.2, r64 for 1.1
@@ -722,7 +723,9 @@ section 14). Its RTL, function, ID and constraints are the grade's. It was
 laid out in run r67 (commit ef4166b), and run r68 (commit 241d35e) added
 buffers on the output ports that shared their net with cells inside.
 Its whole sign-off run in the project's checkout gave SIGNOFF PASS (31
-passed, run r68), and every own check passes; it is not yet released.
+passed, run r68), every own check passes, and ``make g15b-signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of 6be1f52 passed at the
+release bars, which signs it off.
 
 10.1 What changed
 -----------------
@@ -773,8 +776,8 @@ Table 16 gives the main figures of run r68 beside the grade's.
 10.3 Open
 ---------
 
-The release run from a clean checkout has not been run, and ``make
-signoff`` has not passed as one command over all six configurations: a
-run of it from a clean checkout of c2faba8 stopped at revision B's Liberty
-readback, which r68 mended. The functional hold class moved from 2,090 to
+``make signoff`` has not passed as one command over all six
+configurations: a run of it from a clean checkout of c2faba8 stopped at
+revision B's Liberty readback, which r68 mended, and r68 ran only
+``make g15b-signoff``, the step at which it stopped. The functional hold class moved from 2,090 to
 3,119 cells over the whole flows of run r67, against its bound of 2,880.

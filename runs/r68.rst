@@ -202,3 +202,34 @@ um2, the wire length by 7 um and the hold slack fell by 0.006 ps. The four
 surviving mutants are four of the five of the release notes, Table 15
 (the bank enable without reset, the bank table bit, ``line_in``'s busy bit
 and ``line_out``'s start condition).
+
+6. Release run from a clean checkout
+====================================
+
+``make g15b-signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` ran in a clean
+clone of 6be1f52, which holds r68's recorded figures. It built 1.0 to 1.3,
+the grade and revision B from synthesis, ran every own check of revision B
+(each self-test failed as it must) and then ``signoff run
+signoff/fft_engine_g15b.toml -j 8 --release``. Revision B's final DEF
+came out with r68's checksum, d96308e19d9f298fc97e59df48dd2f51, and the
+grade's with r60's. The whole make took 105 min 49 s and ended in::
+
+    SIGNOFF PASS fft_engine_g15b: 31 passed; not applicable: lock, antenna, levels
+
+with the figures of section 5 (setup +12.4 ps at SS, hold +2.7 ps at FF,
+drop 1.25% and 1.33%, mutants 28 of 30 and 18 of 20), ``record`` passing
+25 of 25 against runs/signoff.csv and ``faults`` 3 of 3. ``lock`` was not
+applicable outside the project's folder, as in the earlier clean-checkout
+runs; it passed in section 5.
+
+CI's command, ``.ci/run`` in a clean clone of 6be1f52 with an empty HOME,
+passed in 14 min 17 s.
+
+7. Not done
+===========
+
+``make signoff`` over all six configurations was not run as one command;
+a run of it from a clean checkout of c2faba8 had stopped at revision B's
+hand-off, the step that section 6 ran. The released layouts' shared
+output ports (section 3) were not changed. The area by kind of the
+specification's Table 31 was not counted again.

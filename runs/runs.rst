@@ -144,5 +144,6 @@ route.
 Run r68 found the cause of revision B's failing Liberty arc, added the
 stage that buffers output ports which share their net with cells inside,
 and ran revision B's flow, its own checks and its whole sign-off run at
-commit 241d35e. Its stages up to detailed routing are r67's, so its Cells
-at global route are r67's.
+commit 241d35e, and then ``make g15b-signoff`` at the release bars from a
+clean checkout of 6be1f52, which passed. Its stages up to detailed
+routing are r67's, so its Cells at global route are r67's.
